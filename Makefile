@@ -162,14 +162,16 @@ b1-tb:
 	    || { echo "B1 patch $$patch does not apply to tb/"; exit 1; }; \
 	done
 
-# A0's twelve runs and B1's own on the patched copies, built as sign-off builds the bench, each run's trace replayed
-# through the reference model's B1 stepping. B1_BENCH_RTL=rtl runs the same bench on A0's RTL
+# the runs of B1's design descriptions (A0's twelve, four of them followed by a B1 test) on the patched copies, built
+# as sign-off builds the bench, each run's trace replayed through the reference model's B1 stepping.
+# B1_BENCH_RTL=rtl runs the same bench on A0's RTL, and B1_RUNS="NAME ..." runs +test=NAME alone instead
 B1_BENCH = build/b1/bench
 B1_BENCH_RTL = $(B1_RTL)
-B1_RUNS = $(shell python3 -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('designs/voq_writer.json'))['bench']['plusargs']))") \
-	b1_class b1_hold b1_hold_groups b1_flag
+B1_DESIGNS = build/b1/designs
+B1_RUNS =
 
 b1-bench: b1-rtl b1-tb
+	B1_RTL=$(B1_RTL) B1_TB=$(B1_TB) eco/b1_designs.sh $(B1_DESIGNS)
 	rm -rf $(B1_BENCH)
 	mkdir -p $(B1_BENCH)
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
@@ -179,14 +181,21 @@ b1-bench: b1-rtl b1-tb
 	  || { tail -20 $(B1_BENCH)/build.log; exit 1; }
 	$(MAKE) -s -C $(B1_BENCH)/obj -f Vbench.mk -j $(NUM_CORES) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(B1_BENCH)/build.log 2>&1 \
 	  || { tail -20 $(B1_BENCH)/build.log; exit 1; }
+	if [ -n "$(B1_RUNS)" ]; then \
+	  for run in $(B1_RUNS); do echo "+test=$$run"; done > $(B1_BENCH)/runs; \
+	else \
+	  python3 -c "import json; print('\n'.join(json.load(open('$(B1_DESIGNS)/voq_writer.json'))['bench']['plusargs']))" \
+	    > $(B1_BENCH)/runs; \
+	fi
 	status=0; \
-	for run in $(B1_RUNS); do \
-	  timeout 600 $(B1_BENCH)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1.25 +trace > $(B1_BENCH)/$$run.log 2>&1; \
+	while read -r plusargs; do \
+	  run=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  timeout 600 $(B1_BENCH)/obj/bench +verilator+seed+1 $$plusargs +period_ns=1.25 +trace > $(B1_BENCH)/$$run.log 2>&1; \
 	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $(B1_BENCH)/$$run.log | tail -1); \
 	  model=$$(python3 model/check_trace.py --stepping b1 $(B1_BENCH)/$$run.log) || status=1; \
 	  case "$$bench" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
 	  echo "$$run: $${bench:-no verdict} / $$model"; \
-	done; \
+	done < $(B1_BENCH)/runs; \
 	exit $$status
 
 # B1's layouts: each partition's spare patch on A0's routed database (B1_A0, % standing for the level) with its
@@ -210,9 +219,9 @@ b1-layout: b1-rtl
 	  python3 scripts/layer_compare.py $(subst %,$$level,$(B1_A0))/6_final.gds $(call B1_GDS,$$level) || exit 1; \
 	done
 
-# B1's design descriptions keep A0's twelve bench runs, the most that sign-off takes
+# B1's design descriptions carry A0's twelve bench runs, the most that sign-off takes, with B1's tests in four of them
 b1-signoff: b1-layout b1-tb
-	eco/b1_designs.sh build/b1/designs
+	B1_RTL=$(B1_RTL) B1_TB=$(B1_TB) eco/b1_designs.sh $(B1_DESIGNS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$${level}_b1.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$${level}_b1 || status=1; \

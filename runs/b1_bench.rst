@@ -7,23 +7,27 @@ patches its copy of ``rtl/``, with no fuzz. ``make b1-bench`` compiles it with
 Verilator 5.046 and the flags of sign-off's ``bench`` step, with the
 project's models of the SRAMs and the clock gate in place of sign-off's own.
 It builds on B1's RTL unless ``B1_BENCH_RTL`` names another copy, and runs
-A0's twelve runs and B1's four with ``+trace``. Every trace is replayed through
-``check_trace.py --stepping b1``, and the target fails if a run or a replay
-fails.
+the runs of B1's design description (``eco/b1_designs.sh``) with ``+trace``.
+These are A0's twelve, four of which continue with a B1 test (``+then``),
+because sign-off takes twelve runs at most. ``B1_RUNS`` names tests to run
+alone instead. Every trace is replayed through ``check_trace.py --stepping
+b1``, and the target fails if a run or a replay fails.
 
 The patch makes the whole bench follow B1's rules:
 
 - Every request of class 0 to 5 is checked against the fabric scheduler's
   count (8, less the slice's requests, plus the credits returned in earlier
   cycles), which must be at least 2.
-- The bench follows the invalid map entry flag at the classifier's register
-  port (``u_classifier.cfg_*``). Each start written with an entry whose valid
-  bit is clear sets it, a ``CLS_STATUS`` write clears it in the cycle it
-  reaches the port, and a start in that cycle wins. The reads of
-  ``CLS_STATUS`` in ``b1_flag`` and the final read of every run must return
-  that value, so the ``map`` run now ends on a set flag. A start accepted during a map
-  commit whose two words differ in the valid bit leaves the flag unknown
-  until the next clear.
+- The bench follows the invalid map entry flag at the ports, as the interface
+  manual's outcome table gives it. Each start written on ``pb_wr_valid`` with
+  an entry whose valid bit is clear sets it. A ``CLS_STATUS`` write clears
+  the starts written before its request frame ended, and leaves those
+  written before its response ended open. A read returns 1 for a start
+  written before its request frame ended, and either value for one written
+  before its response ended. The reads of ``CLS_STATUS`` in ``b1_flag`` and
+  the final read of every run must fit, so the ``map`` run ends on a set
+  flag. A start accepted during a map commit whose two words differ in the
+  valid bit leaves the flag unknown until the next clear.
 - The ``queue`` and ``bitmap`` runs spend a slice's last credit on a class 7
   packet, and the ``credits`` run allows one credit left while returns are
   withheld.
@@ -31,32 +35,34 @@ The patch makes the whole bench follow B1's rules:
 .. list-table:: B1 runs
    :header-rows: 1
 
-   * - run
+   * - test (run)
      - content
-   * - ``b1_class``
+   * - ``b1_class`` (``credits``)
      - every class at 2, 1 and 0 credits held, the slice rotating, with the
        other credits spent on class 7 packets. A class 0 to 5 queue must be
        requested within 80 cycles at 2 credits and not at 1 or 0, class 6 and
        7 at 2 and 1 and not at 0. ``REQ_CREDITS`` is read back, and the
        waiting packet is requested once the credits return.
-   * - ``b1_hold``
+   * - ``b1_hold`` (``queue``)
      - in each slice, one packet to every class of four destinations of one
        scan group in each of 8 rounds, while the bench returns a credit only
        when the slice has none. Classes 6 and 7 must be requested in every
        round and every class 0 to 5 packet must still wait (the first waits
        1,816 cycles in each slice), then all of them are requested when the
        credits return.
-   * - ``b1_hold_groups``
+   * - ``b1_hold_groups`` (``bitmap``)
      - as ``b1_hold``, with the four destinations in four scan groups of the
        slice and their queues at different bit positions of each group
-   * - ``b1_flag``
+   * - ``b1_flag`` (``map``)
      - starts to valid entries and continuation cells that name invalid ones
        (flag stays clear). A start with an invalid entry on each lane, from
        the low and the high half of a word whose other half is valid, read
-       twice, cleared and read. Starts on all four lanes in one cycle. Starts
-       written 3 cycles before to 3 cycles after the clear reaches the
-       classifier, and one in the cycle of the clear from each half on every
-       lane. A core reset clears the flag and keeps the map.
+       twice, cleared and read. Starts on all four lanes in one cycle. A
+       start written 2 cycles before a clearing frame ends (cleared) and 2
+       after its response (kept). The edge of a read and of a write, found by
+       bisection (below). Starts written 3 cycles before to 3 cycles after the
+       write's edge, and one at the edge from each half on every lane. A core
+       reset clears the flag and keeps the map.
 
 Runs
 ----
@@ -247,3 +253,101 @@ Not run: the slice's ECO script and its equivalence proof on this change,
 whose limit of 4 spare gates (``eco/voq_slice_b1.tcl``) is below the
 change's count, timing of the patched database, other seeds, and the items
 not run above.
+
+Ports only, within twelve runs
+------------------------------
+
+Sign-off's ``design`` check failed on B1's three configurations for two
+reasons. ``bench/inside`` found the patched bench reading
+``dut.u_classifier.cfg_*`` to follow the flag, and ``bench/runs`` counted 16
+runs against a limit of 12 once B1's four runs were added. The limit is
+locked, so the bench was changed instead.
+
+The bench now follows the flag at the ports, by the interface manual's
+outcome table, with the request frame's end and the response's end as the
+bounds of each access. What the old bench took from the register port, the
+cycle in which a clear reaches the classifier, is found over the ring.
+``b1_flag`` bisects the offset, from the end of a request frame, of the first
+start that a read of ``CLS_STATUS`` misses and of the first that outlives a
+write. A read and a write take the same path to the register port, so the
+two offsets are equal exactly when a start in the cycle of the clear is
+kept. The run then places starts from 3 cycles before to 3 cycles after the
+write's offset, and one at the offset from each half on every lane, as
+before.
+
+B1's four tests run after the A0 test of the same logic in its run
+(``+then``): ``b1_class`` after ``credits``, ``b1_hold`` after ``queue``,
+``b1_hold_groups`` after ``bitmap`` and ``b1_flag`` after ``map``. Each B1
+test starts from the state that the A0 test leaves after its drain, and
+``b1_flag`` first clears the flag that ``map`` leaves set. Every run of A0's
+list stays, so nothing that the A0 runs check is lost, and
+``eco/b1_designs.sh`` stops if one of the four A0 runs is renamed.
+
+The runs were made on B1's RTL with seed 1 and two threads::
+
+  make b1-bench NUM_CORES=2 B1_RTL=build/b1dev/rtl B1_TB=build/b1dev/tb \
+    B1_BENCH=build/b1dev/bench B1_DESIGNS=build/b1dev/designs
+
+The target took 5 min 8 s, and every run passes bench and replay::
+
+  test=workload: BENCH PASS / MODEL PASS cells=9875 writes=9875 packets=9875 links=7941 requests=3815 grants=3402 credits=3815 frames=55 resets=0
+  test=queue,then=b1_hold: BENCH PASS / MODEL PASS cells=5298 writes=5298 packets=5294 links=5124 requests=452 grants=198 credits=452 frames=78 resets=0
+  test=map,then=b1_flag: BENCH PASS / MODEL PASS cells=10073 writes=10073 packets=10061 links=8640 requests=4544 grants=3143 credits=4544 frames=272 resets=1
+  test=multicell: BENCH PASS / MODEL PASS cells=1777 writes=1777 packets=411 links=27 requests=406 grants=408 credits=406 frames=27 resets=0
+  test=credits,then=b1_class: BENCH PASS / MODEL PASS cells=11657 writes=11657 packets=9786 links=8372 requests=3175 grants=1581 credits=3175 frames=123 resets=1
+  test=reset_core: BENCH PASS / MODEL PASS cells=10208 writes=10180 packets=5127 links=2075 requests=4238 grants=3790 credits=4178 frames=46 resets=6
+  test=reset_ring: BENCH PASS / MODEL PASS cells=44294 writes=44294 packets=44294 links=31215 requests=34435 grants=26428 credits=34435 frames=378 resets=27
+  test=reset_both: BENCH PASS / MODEL PASS cells=7275 writes=7272 packets=3700 links=1631 requests=3048 grants=2650 credits=3006 frames=48 resets=3
+  test=ring: BENCH PASS / MODEL PASS cells=6861 writes=6861 packets=6861 links=2089 requests=6128 grants=6043 credits=6128 frames=117 resets=0
+  test=bitmap,then=b1_hold_groups: BENCH PASS / MODEL PASS cells=6956 writes=6956 packets=6956 links=4776 requests=2460 grants=2200 credits=2460 frames=311 resets=0
+  test=bank: BENCH PASS / MODEL PASS cells=18184 writes=18184 packets=18184 links=17336 requests=4232 grants=1116 credits=4232 frames=203 resets=0
+  test=burst_grants: BENCH PASS / MODEL PASS cells=18368 writes=18368 packets=18368 links=17663 requests=3787 grants=3989 credits=3787 frames=75 resets=0
+
+``b1_flag`` prints ``CLS_STATUS: a start 18 cycles after the request frame
+is missed by a read and outlives a write (18)``. Without ``+trace`` the
+twelve runs take 30.8 s of CPU together, under sign-off's 40 s.
+
+.. list-table:: The runs that carry a B1 test
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - CPU, no trace
+   * - ``queue`` then ``b1_hold``
+     - 19,628
+     - 2.0 s
+   * - ``map`` then ``b1_flag``
+     - 29,476
+     - 3.7 s
+   * - ``credits`` then ``b1_class``
+     - 27,848
+     - 3.6 s
+   * - ``bitmap`` then ``b1_hold_groups``
+     - 48,356
+     - 4.4 s
+
+The port-level check was seen to fail once. A copy of B1's RTL in which the
+clear wins over a start in its cycle (``invalid_map <= ((|invalid_start) |
+invalid_map) & ~status_write``) was run through ``b1_flag`` alone
+(``B1_RUNS=b1_flag B1_BENCH_RTL=...``)::
+
+  test=b1_flag: BENCH FAIL cycle 14636: ring: a start 18 cycles after a read's frame is missed by it, while one needs 19 after a write's frame to outlive it / MODEL FAIL the trace has no END line
+
+``eco/b1_designs.sh`` was run once on design descriptions without a
+``credits`` run and stopped with ``b1_designs: A0's bench has no run
++test=credits to carry b1_class``.
+
+Sign-off's ``lock`` and ``design`` then pass on all three B1 configurations,
+with ``bench/runs`` at 12 of 12 and ``bench/inside`` at 0::
+
+  signoff run signoff/LEVEL_b1.toml --only lock,design -j 1 --out build/signoff/b1dev_design_NAME \
+    -D designs=build/b1dev/designs
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  design       14 of 14 items passed, 10 s
+  SIGNOFF PARTIAL voq_slice_b1 (not signed off): 2 passed; not run: bench, coverage, ...
+
+Both checks need only the sources, so nothing of them was left out for want
+of a routed database. Not run: sign-off's ``bench``, ``coverage`` and
+``mutants`` on B1's RTL, the runs on A0's RTL with the new bench, other
+seeds, and every check that needs B1's netlists or layouts.

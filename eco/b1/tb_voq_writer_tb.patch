@@ -1,6 +1,6 @@
 --- a/voq_writer_tb.sv
 +++ b/voq_writer_tb.sv
-@@ -671,6 +671,12 @@
+@@ -690,6 +690,12 @@
                         requests_seen[slice], credits_sent[slice]));
          return;
        end
@@ -13,17 +13,19 @@
        if (count == 0) begin
          fail($sformatf("request lane %0d voq %03x: count 0", k, voq));
          return;
-@@ -874,6 +880,73 @@
+@@ -893,6 +899,90 @@
  
    always @(negedge clk) core_step();
  
-+  // invalid map entry flag, followed at the classifier's register port
-+  bit flag_state = 1'b0;
-+  bit flag_unsure = 1'b0;
-+  bit flag_at_read = 1'b0;
-+  bit flag_read_unsure = 1'b0;
-+  longint flag_read_cycle = -1;
-+  longint flag_clear_cycle = -1;
++  // invalid map entry flag, followed at the ports: starts at the packet-buffer write, clears and reads by their frames
++  typedef struct {
++    longint cycle;
++    bit sure;
++  } flag_hit_t;
++
++  flag_hit_t flag_hits [$];
++  longint clear_sent [$];
++  longint clear_answered [$];
 +  longint flag_hit_cycle = -1;
 +  bit commit_seen = 1'b0;
 +  logic [63:0] commit_old_word = '0;
@@ -46,10 +48,34 @@
 +    return seen;
 +  endfunction
 +
++  // bit 0: a read of CLS_STATUS whose request frame ended in cycle sent and whose response ended in cycle answered may
++  // return 0, bit 1: it may return 1
++  function automatic logic [1:0] flag_values(longint sent, longint answered);
++    logic [1:0] values;
++    bit certain;
++    values = 2'b00;
++    certain = 1'b0;
++    foreach (flag_hits[i]) begin
++      bit cleared;
++      bit overlapped;
++      if (flag_hits[i].cycle >= answered) continue;
++      cleared = 1'b0;
++      overlapped = 1'b0;
++      foreach (clear_sent[j]) begin
++        if (clear_sent[j] > flag_hits[i].cycle && clear_answered[j] < sent) cleared = 1'b1;
++        if (clear_answered[j] > flag_hits[i].cycle && clear_sent[j] < answered) overlapped = 1'b1;
++      end
++      if (cleared) continue;
++      values[1] = 1'b1;
++      if (flag_hits[i].sure && flag_hits[i].cycle < sent && !overlapped) certain = 1'b1;
++    end
++    if (!certain) values[0] = 1'b1;
++    return values;
++  endfunction
++
 +  always @(negedge clk) begin
 +    bit hit;
 +    bit maybe;
-+    bit clear;
 +    if (commit_open && !commit_seen) commit_old_word = map_word[commit_index];
 +    if (!commit_open && commit_seen) commit_closed = cycle;
 +    commit_seen = commit_open;
@@ -66,28 +92,55 @@
 +        else if (validity == 2'b11) maybe = 1'b1;
 +      end
 +    end
-+    clear = dut.u_classifier.cfg_valid && dut.u_classifier.cfg_write && dut.u_classifier.cfg_addr == 12'h000;
-+    if (dut.u_classifier.cfg_valid && !dut.u_classifier.cfg_write && dut.u_classifier.cfg_addr == 12'h000) begin
-+      flag_at_read = flag_state;
-+      flag_read_unsure = flag_unsure;
-+      flag_read_cycle = cycle;
-+    end
++    if (hit || maybe) flag_hits.push_back('{cycle: cycle, sure: hit});
 +    if (hit) flag_hit_cycle = cycle;
-+    if (clear) flag_clear_cycle = cycle;
-+
-+    // a start in the cycle of the clear leaves the flag set
-+    flag_state = hit || (flag_state && !clear);
-+    flag_unsure = !flag_state && (maybe || (flag_unsure && !clear));
 +    if (!rst_n) begin
-+      flag_state = 1'b0;
-+      flag_unsure = 1'b0;
++      flag_hits.delete();
++      clear_sent.delete();
++      clear_answered.delete();
 +    end
 +  end
 +
    // ring node
    int ring_reset_request = 0;
    int ring_reset_length = 12;
-@@ -1131,7 +1204,7 @@
+@@ -903,6 +993,8 @@
+   int ring_bytes = 0;
+   bit ring_gap_needed = 1'b0;
+   int ring_answer_limit = 400;
++  longint ring_sent = -1;
++  longint ring_answered = -1;
+ 
+   function automatic bit ring_held();
+     return ring_release < ring_fall;
+@@ -936,6 +1028,7 @@
+       ring_bytes++;
+       if (ring_bytes == 7) begin
+         ring_frames.push_back(ring_collect);
++        ring_answered = cycle;
+         if (trace) $display("TRACE %0d RING out %014x", cycle, ring_collect);
+         ring_bytes = 0;
+         ring_gap_needed = 1'b1;
+@@ -956,6 +1049,7 @@
+       ring_in_data = frame[55 - 8*i -: 8];
+     end
+     if (trace) $display("TRACE %0d RING in %014x", cycle, frame);
++    ring_sent = cycle;
+     @(negedge ring_clk);
+     ring_in_valid = 1'b0;
+     ring_in_data = 8'($urandom);
+@@ -999,6 +1093,10 @@
+     ring_access(1'b1, address, data, answered, error, read_data);
+     if (!answered) fail($sformatf("ring: no response to a write of %04x", address));
+     if (error) fail($sformatf("ring: error status on a write of %04x", address));
++    if (address == CLS_STATUS && answered && !error) begin
++      clear_sent.push_back(ring_sent);
++      clear_answered.push_back(ring_answered);
++    end
+   endtask
+ 
+   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+@@ -1150,7 +1248,7 @@
        reg_expect(slice_credits(s), 32'(REQ_CREDITS), 32'hF);
      end
      reg_expect(TOP_STATUS, 32'h0, 32'h1F);
@@ -96,7 +149,7 @@
      reg_expect(RING_STATUS, 32'h0, 32'h1);
    endtask
  
-@@ -1159,13 +1232,16 @@
+@@ -1178,13 +1276,16 @@
  
    task automatic use_up_credits(int s, logic [8:0] dest, logic [2:0] class_id);
      logic [11:0] voq;
@@ -115,7 +168,7 @@
        wait_until_requested(voq, earlier + 1, 400);
      end
    endtask
-@@ -1507,7 +1583,11 @@
+@@ -1527,7 +1628,11 @@
      wait_cycles(600);
      traffic_on = 1'b0;
      wait_cycles(100);
@@ -128,7 +181,7 @@
      reg_expect(TOP_STATUS, 32'h0, 32'hF);
      for (int s = 0; s < SLICES; s++) release_credits(s);
      traffic_on = 1'b1;
-@@ -2025,6 +2105,298 @@
+@@ -2154,6 +2259,385 @@
      fail($sformatf("watchdog: no verdict after %0d ns", limit_ns));
    end
  
@@ -147,19 +200,25 @@
 +    end
 +  endtask
 +
-+  task automatic flag_expect(int expected);
-+    logic [31:0] data;
-+    longint issued;
-+    issued = cycle;
-+    reg_read(CLS_STATUS, data);
-+    if (failed) return;
-+    if (flag_read_cycle < issued) fail("bench: the read of CLS_STATUS was not seen at the classifier's register port");
-+    else if (data[1]) fail($sformatf("ring: CLS_STATUS reads %08x, a map write pending with none sent", data));
-+    else if (!flag_read_unsure && data[0] != flag_at_read)
-+      fail($sformatf("ring: CLS_STATUS[0] reads %0d, the starts and clears at the classifier give %0d (read in cycle %0d)", data[0],
-+                     flag_at_read, flag_read_cycle));
++  // a read of CLS_STATUS just answered, against the starts and clears seen at the ports
++  bit flag_read = 1'b0;
++
++  task automatic flag_check(logic [31:0] data, int expected);
++    logic [1:0] values;
++    values = flag_values(ring_sent, ring_answered);
++    flag_read = data[0];
++    if (data[1]) fail($sformatf("ring: CLS_STATUS reads %08x, a map write pending with none sent", data));
++    else if (!values[data[0]])
++      fail($sformatf("ring: CLS_STATUS[0] reads %0d, the starts and clears at the ports give %0d (request frame ended in cycle %0d)",
++                     data[0], !data[0], ring_sent));
 +    else if (expected >= 0 && data[0] != expected[0])
 +      fail($sformatf("ring: CLS_STATUS[0] reads %0d, expected %0d", data[0], expected));
++  endtask
++
++  task automatic flag_expect(int expected);
++    logic [31:0] data;
++    reg_read(CLS_STATUS, data);
++    if (!failed) flag_check(data, expected);
 +  endtask
 +
 +  task automatic lanes_settle();
@@ -301,21 +360,24 @@
 +    end
 +  endtask
 +
-+  // cycles from a clearing frame's first byte to its write at the classifier's register port
-+  longint clear_delay = -1;
++  // cycles from an access started on ring_clk to the end of its request frame, and from there to its response
++  longint frame_lead = -1;
++  longint frame_answer = -1;
 +
-+  // a write to CLS_STATUS, and with it a start to `dest` on lane l written `offset` cycles after the write reaches the
-+  // classifier; without a start it measures clear_delay
-+  task automatic clear_with_start(int l, int dest, int offset, bit with_start);
++  // an access of CLS_STATUS started on ring_clk, with a start to `dest` on lane l written `offset` cycles after its
++  // request frame ends; a read is checked at once, a write by the read that follows
++  task automatic access_with_start(bit write, int l, int dest, int offset);
 +    longint first;
++    logic [31:0] data;
 +    @(negedge ring_clk);
 +    #(period_ns / 10.0);
 +    first = cycle;
 +    fork
-+      reg_write(CLS_STATUS, $urandom);
-+      if (with_start) begin
++      if (write) reg_write(CLS_STATUS, $urandom);
++      else reg_read(CLS_STATUS, data);
++      begin
 +        longint accept_at;
-+        accept_at = first + clear_delay + offset - PB_LATENCY;
++        accept_at = first + frame_lead + offset - PB_LATENCY;
 +        do begin
 +          @(negedge clk);
 +          #(period_ns / 10.0);
@@ -323,10 +385,30 @@
 +        send_packet(l, 9'(dest), 3'($urandom), 1, 0);
 +      end
 +    join
-+    if (!with_start) clear_delay = flag_clear_cycle - first;
-+    else if (flag_hit_cycle - flag_clear_cycle != offset)
-+      fail($sformatf("bench: start on lane %0d written %0d cycles after the clear, planned %0d", l, flag_hit_cycle - flag_clear_cycle,
-+                     offset));
++    if (!write && !failed) flag_check(data, -1);
++    lanes_settle();
++    if (!failed && flag_hit_cycle - ring_sent != offset)
++      fail($sformatf("bench: start on lane %0d written %0d cycles after the request frame, planned %0d", l,
++                     flag_hit_cycle - ring_sent, offset));
++    if (write) flag_expect(-1);
++  endtask
++
++  // the first offset from the end of a request frame at which a start is missed by a read, or outlives a write
++  task automatic flag_edge(bit write, output int found);
++    int low;
++    int high;
++    low = 0;
++    high = int'(frame_answer) + 4;
++    while (low < high && !failed) begin
++      int middle;
++      middle = (low + high) / 2;
++      access_with_start(write, middle % LANES, invalid_dest(middle % LANES, middle / LANES % 2), middle);
++      if (flag_read != write) low = middle + 1;
++      else high = middle;
++      reg_write(CLS_STATUS, $urandom);
++      flag_expect(0);
++    end
++    found = low;
 +  endtask
 +
 +  // the invalid entry of lane l in the low or high half of a map word, whose other half is valid
@@ -349,6 +431,7 @@
 +        map_write(8'(8 + 4 * half + l), word);
 +      end
 +    end
++    reg_write(CLS_STATUS, $urandom);
 +    flag_expect(0);
 +
 +    // starts to valid entries, also beside invalid ones, and cells inside a packet that name invalid ones
@@ -385,25 +468,57 @@
 +    reg_write(CLS_STATUS, 32'h0);
 +    flag_expect(0);
 +
-+    // a start written in the cycle of the clear keeps the flag, one written a cycle earlier is cleared
-+    clear_with_start(0, 0, 0, 1'b0);
-+    $display("CLS_STATUS write reaches the classifier %0d cycles after its frame starts", clear_delay);
-+    for (int offset = -3; offset <= 3; offset++) begin
-+      int l;
-+      l = (offset + 3) % LANES;
-+      clear_with_start(l, invalid_dest(l, offset & 1), offset, 1'b1);
-+      flag_expect(offset >= 0);
-+      if (offset >= 0) begin
-+        reg_write(CLS_STATUS, $urandom);
-+        flag_expect(0);
-+      end
++    // frame timing of an access started on ring_clk
++    @(negedge ring_clk);
++    #(period_ns / 10.0);
++    begin
++      longint first;
++      first = cycle;
++      reg_write(CLS_STATUS, $urandom);
++      frame_lead = ring_sent - first;
++      frame_answer = ring_answered - ring_sent;
 +    end
-+    for (int l = 0; l < LANES; l++) begin
-+      for (int half = 0; half < 2; half++) begin
-+        clear_with_start(l, invalid_dest(l, half), 0, 1'b1);
-+        flag_expect(1);
-+        reg_write(CLS_STATUS, $urandom);
-+        flag_expect(0);
++
++    // a start written before the clearing frame ends is cleared, one written after its response is kept
++    access_with_start(1'b1, 0, invalid_dest(0, 0), -2);
++    flag_expect(0);
++    access_with_start(1'b1, 1, invalid_dest(1, 1), int'(frame_answer) + 2);
++    flag_expect(1);
++    reg_write(CLS_STATUS, $urandom);
++    flag_expect(0);
++
++    // a read and a write reach the classifier's register port equally late, so a start that the read misses is the
++    // first that the write must leave, or a start in the cycle of the clear was lost
++    begin
++      int read_edge;
++      int write_edge;
++      flag_edge(1'b0, read_edge);
++      flag_edge(1'b1, write_edge);
++      $display("CLS_STATUS: a start %0d cycles after the request frame is missed by a read and outlives a write (%0d)", read_edge,
++               write_edge);
++      if (!failed && write_edge != read_edge)
++        fail($sformatf("ring: a start %0d cycles after a read's frame is missed by it, while one needs %0d after a write's frame to outlive it",
++                       read_edge, write_edge));
++
++      // the path has a fixed latency here, so the outcome around the edge is exact
++      for (int offset = -3; offset <= 3; offset++) begin
++        int l;
++        l = (offset + 3) % LANES;
++        access_with_start(1'b1, l, invalid_dest(l, offset & 1), write_edge + offset);
++        if (!failed && flag_read != (offset >= 0))
++          fail($sformatf("ring: a start %0d cycles after the edge of a clear reads %0d", offset, flag_read));
++        if (offset >= 0) begin
++          reg_write(CLS_STATUS, $urandom);
++          flag_expect(0);
++        end
++      end
++      for (int l = 0; l < LANES; l++) begin
++        for (int half = 0; half < 2; half++) begin
++          access_with_start(1'b1, l, invalid_dest(l, half), write_edge);
++          flag_expect(1);
++          reg_write(CLS_STATUS, $urandom);
++          flag_expect(0);
++        end
 +      end
 +    end
 +
@@ -424,17 +539,56 @@
 +    drain(3000);
 +  endtask
 +
-   initial begin : main
-     void'($value$plusargs("test=%s", test));
-     void'($value$plusargs("seed=%d", seed));
-@@ -2050,6 +2422,10 @@
-     wait_cycles(SWEEP_CYCLES + 20);
- 
-     case (test)
++  // an A0 test, and B1's runs after one of them (+then)
++  string then_test = "";
++
++  task automatic run_test(string name);
++    case (name)
 +      "b1_class": run_b1_class();
 +      "b1_hold": run_b1_hold();
 +      "b1_hold_groups": run_b1_hold_groups();
 +      "b1_flag": run_b1_flag();
-       "workload": run_workload();
-       "queue": run_queue();
-       "map": run_map();
++      "workload": run_workload();
++      "queue": run_queue();
++      "map": run_map();
++      "multicell": run_multicell();
++      "credits": run_credits();
++      "reset_core": run_reset_core();
++      "reset_ring": run_reset_ring();
++      "reset_both": run_reset_both();
++      "ring": run_ring();
++      "bitmap": run_bitmap();
++      "bank": run_bank();
++      "burst_grants": run_burst_grants();
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
+   initial begin : main
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
+@@ -2178,21 +2662,9 @@
+     while (ring_held()) @(negedge ring_clk);
+     wait_cycles(SWEEP_CYCLES + 20);
+ 
+-    case (test)
+-      "workload": run_workload();
+-      "queue": run_queue();
+-      "map": run_map();
+-      "multicell": run_multicell();
+-      "credits": run_credits();
+-      "reset_core": run_reset_core();
+-      "reset_ring": run_reset_ring();
+-      "reset_both": run_reset_both();
+-      "ring": run_ring();
+-      "bitmap": run_bitmap();
+-      "bank": run_bank();
+-      "burst_grants": run_burst_grants();
+-      default: fail($sformatf("unknown test %s", test));
+-    endcase
++    void'($value$plusargs("then=%s", then_test));
++    run_test(test);
++    if (!failed && then_test != "") run_test(then_test);
+     if (!failed) final_registers();
+     if (!failed) begin
+       if (trace) $display("TRACE %0d END", cycle);
