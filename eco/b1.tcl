@@ -39,6 +39,21 @@ if { $paired > 0 } {
 }
 note "endpoints: [array size ::eco::b1::ep] in B1, [llength $differ] changed, [llength $new] new, [llength $gone] only in A0"
 
+# every register whose next state B1's RTL changes must differ in B1's netlist, or the patch would leave part of
+# B1 out and still prove equal to that netlist (one synthesized from an older eco/b1, say)
+set differing {}
+foreach key [concat $differ $new] {
+  regsub {^[A-Za-z]+:} $key "" name
+  regsub {\[[0-9]+\]$} [string map {\\ ""} $name] "" name
+  dict set differing $name 1
+}
+foreach name $expected_changes {
+  if { ![dict exists $differing $name] } {
+    error "B1's netlist leaves $name as A0 has it, although B1's RTL changes it"
+  }
+}
+note "changed registers expected by B1's RTL: [join $expected_changes {, }]"
+
 # A0's unused spare flops are the only registers that B1 may lack
 foreach key $gone {
   if { ![regexp {^[A-Z]+:spare_[0-9]+_SDFHx1_[A-Z]+_[0-9]+$} $key] } {
