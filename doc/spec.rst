@@ -404,7 +404,7 @@ interface manual (*Requests and request credits*, *Invalid map entry flag*).
        a time, so every waiting class 6 or 7 queue is offered
      - ``credits_low`` and ``group_hold`` in ``u_scan``, bits 31, 0 and 1 of
        ``group_bits`` forced while ``credits_low`` is set
-     - about 12 NAND2, NOR2 and INV in each slice, no flop
+     - about 16 NAND2, NOR2, INV and AOI21 in each slice, no flop
    * - invalid map entry flag (classifier)
      - a start whose map entry has bit 31 clear sets ``CLS_STATUS[0]``, and
        a write to ``CLS_STATUS`` clears it unless a start sets it in the same
@@ -450,10 +450,13 @@ The new logic reads registers only (``request_credits`` bits 1 to 3,
 ``group_bits`` after the word multiplexer. In the first layout pass's routed
 slice those three outputs had at least 105 ps of setup slack at the slow
 corner and ``group_pointer`` at least 97 ps, while the worst scan path (to
-``bit_pointer[3]``, 14 ps) runs through the multiplexer's select. The
-expected spares are about three gates for ``credits_low``, three for the
-forced bits, five for the decode of bit 31 and ``group_hold``, and one or
-two where ``group_hold`` gates the load of ``group_pointer``.
+``bit_pointer[3]``, 14 ps) runs through the multiplexer's select. Mapped
+onto the spare kinds over A0's nets, the new terms take 16 gates: about
+three for ``credits_low``, six for the forced bits, because an OR of two
+nets whose inverses A0 does not carry takes two gates, and seven for the
+decode of bit 31, ``group_hold`` and the gated load of ``group_pointer``.
+With the request gate, whose counter bit 0 may be at hand only inverted, the
+slice's patch is 19 gates.
 
 **Invalid map entry flag.** Each lane forms ``invalid_start`` in its east
 stage from ``pb_wr_valid``, the start bit of ``pb_wr_sideband`` and bit 31 or
