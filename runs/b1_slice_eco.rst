@@ -123,7 +123,18 @@ between the netlists. On the same scan-less netlist the session now ends::
   Error: voq_slice_b1.tcl, 7 B1's netlist leaves u_scan.group_pointer as A0 has it, although B1's RTL changes it
 
 The classifier's script names ``u_registers.cfg_rdata`` and
-``u_registers.invalid_map``. It was not run here.
+``u_registers.invalid_map``. Its edit session was run the same way on the
+classifier's ``5_1_grt.odb`` of the current flow run and B1's synthesized
+classifier. It passes the check, takes 36 spare gates and
+``spare_9_SDFHx1_L_0`` for the flag, and proves in the second round, the
+first having missed a term of the flag's next state::
+
+  [INFO FLW-0870] endpoints: 6569 in B1, 1 changed, 1 new, 102 only in A0
+  [INFO FLW-0870] changed registers expected by B1's RTL: u_registers.cfg_rdata, u_registers.invalid_map
+  [INFO FLW-0870] edited A0 equals B1 on all 6569 endpoints (ABC cec, round 2)
+
+It ends with 72 nets to route, none of which has wires at global route. The
+routing session was not run.
 
 What is left
 ------------
