@@ -348,6 +348,14 @@ with ``bench/runs`` at 12 of 12 and ``bench/inside`` at 0::
   SIGNOFF PARTIAL voq_slice_b1 (not signed off): 2 passed; not run: bench, coverage, ...
 
 Both checks need only the sources, so nothing of them was left out for want
-of a routed database. Not run: sign-off's ``bench``, ``coverage`` and
-``mutants`` on B1's RTL, the runs on A0's RTL with the new bench, other
-seeds, and every check that needs B1's netlists or layouts.
+of a routed database. Sign-off's ``bench`` step, which also needs only the
+sources, passes on the top's B1 configuration::
+
+  signoff run signoff/voq_writer_b1.toml --only bench -j 1 --out build/signoff/b1dev_bench_top -D designs=build/b1dev/designs
+
+  PASS  bench        16 of 16 items passed, 186 s
+  figures: bench_starts_per_cycle=3.9943 bench_steady_start_ns=4693.8 bench_steady_end_ns=7535 bench_cycles=7244
+
+Not run: sign-off's ``coverage`` and ``mutants`` on B1's RTL, its ``bench``
+on the partitions' B1 configurations, the runs on A0's RTL with the new
+bench, other seeds, and every check that needs B1's netlists or layouts.

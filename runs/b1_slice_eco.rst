@@ -115,6 +115,7 @@ as it was before this change. It proved and edited the database::
   [INFO FLW-0870] endpoints: 6466 in B1, 197 changed, 0 new, 240 only in A0
   [INFO FLW-0870] edited A0 equals B1 on all 6466 endpoints (ABC cec, round 1)
   [INFO FLW-0870] patch at _41245_/A (AND3x1_ASAP7_75t_R), table, for 197 endpoints
+  [INFO FLW-0870] nets rerouted: 7 (0 had wires): _00279_, _03629_, e3_scan_queue\[1\], eco_b1_0, eco_b1_1, spare_low_2, spare_low_3
 
 Each level script now names the registers whose next state B1's RTL changes
 (``expected_changes``), and the session stops unless each of them differs
