@@ -125,7 +125,26 @@ for { set round 1 } { $round <= 8 && !$proved } { incr round } {
   eco::simulate b1
   lassign [eco::compare a0 b1] differ new gone
   eco::index a0
-  set patches [eco::rectify a0 b1 $differ]
+  if { [info exists unchanged_when] } {
+    # single pins first, tables only; what they leave is forced at several nets at once, and anything left
+    # after that takes a cone of its own
+    set left {}
+    set patches [eco::rectify a0 b1 $differ 12 120 left]
+    if { [llength $left] > 0 } {
+      set quiet [eco::field_mask a0 {*}$unchanged_when]
+      set multi [eco::rectify_multi a0 b1 $left $quiet $unchanged_when]
+      if { $multi != "" } {
+        lappend patches $multi
+        set left [lmap key $left { expr { $key in [dict get $multi covers] ? [continue] : $key } }]
+        note "round $round: [llength [dict get $multi targets]] nets forced together for [llength [dict get $multi covers]] endpoints"
+      }
+      if { [llength $left] > 0 } {
+        lappend patches {*}[eco::rectify a0 b1 $left]
+      }
+    }
+  } else {
+    set patches [eco::rectify a0 b1 $differ]
+  }
   set mapped [eco::map_patches a0 b1 $patches $work $liberty]
   set gates 0
   foreach result $mapped {
@@ -160,9 +179,18 @@ if { !$proved } {
 note "edited A0 equals B1 on all $count endpoints (ABC cec, round [expr { $round - 1 }])"
 
 foreach patch $patches result $mapped chosen $choices {
-  lassign [dict get $patch sink] sink_inst sink_pin
-  set master [expr { $sink_inst == "port" ? "port" : [[[$block findInst $sink_inst] getMaster] getName] }]
-  note "patch at $sink_inst/$sink_pin ($master), [dict get $patch mode], for [llength [dict get $patch covers]] endpoints"
+  if { [dict get $patch mode] == "multi" } {
+    note "patch of [llength [dict get $patch targets]] nets forced together, for [llength [dict get $patch covers]] endpoints"
+    foreach target [dict get $patch targets] signal [lindex $result 1] {
+      set function [expr { [dict get $target mode] == "table" ? "table over [join [dict get $target inputs] {, }]" :
+        "B1's cone of [dict get $target partner]" }]
+      note "  [dict get $target net] at [llength [dict get $target loads]] loads, $function, from $signal"
+    }
+  } else {
+    lassign [dict get $patch sink] sink_inst sink_pin
+    set master [expr { $sink_inst == "port" ? "port" : [[[$block findInst $sink_inst] getMaster] getName] }]
+    note "patch at $sink_inst/$sink_pin ($master), [dict get $patch mode], for [llength [dict get $patch covers]] endpoints"
+  }
   foreach cell [lindex $result 0] spare $chosen {
     lassign [eco::inst_position $block $spare] x y
     note [format "  %s at (%.2f, %.2f) um: %s" $spare [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $cell]
@@ -214,6 +242,14 @@ if { [llength $failed] > 0 } {
 set changed {}
 foreach patch $patches chosen $choices {
   lappend changed {*}$chosen
+  if { [dict get $patch mode] == "multi" } {
+    foreach target [dict get $patch targets] {
+      foreach load [dict get $target loads] {
+        lappend changed [lindex $load 0]
+      }
+    }
+    continue
+  }
   lassign [dict get $patch sink] sink_inst sink_pin
   if { $sink_inst != "port" } {
     lappend changed $sink_inst

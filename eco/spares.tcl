@@ -107,9 +107,24 @@ proc eco::choose_spares { block poolname patches mapped } {
   set choices {}
   foreach patch $patches result $mapped {
     lassign $result cells output
-    lassign [dict get $patch sink] sink_inst sink_pin
-    set sink_point [expr { $sink_inst == "port" ? [driver_position $block $sink_pin] : [inst_position $block $sink_inst] }]
-    set points [list $sink_point]
+    # a patch of several outputs: each output cell at the loads that it takes over
+    set at {}
+    if { [dict get $patch mode] == "multi" } {
+      set points {}
+      foreach target [dict get $patch targets] signal $output {
+        set near {}
+        foreach load [dict get $target loads] {
+          lappend near [inst_position $block [lindex $load 0]]
+        }
+        lappend points {*}$near
+        dict set at $signal [mean $near]
+      }
+    } else {
+      lassign [dict get $patch sink] sink_inst sink_pin
+      set sink_point [expr { $sink_inst == "port" ? [driver_position $block $sink_pin] : [inst_position $block $sink_inst] }]
+      set points [list $sink_point]
+      dict set at $output $sink_point
+    }
     foreach cell $cells {
       foreach {pin signal} [lindex $cell 1] {
         if { [string match net:* $signal] } {
@@ -133,8 +148,8 @@ proc eco::choose_spares { block poolname patches mapped } {
         }
       }
       # the cell that drives the sink sits at the sink, since the logic it joins there is A0's deeper cone
-      if { $name == $output } {
-        set near [list $sink_point]
+      if { [dict exists $at $name] } {
+        set near [list [dict get $at $name]]
       }
       foreach other $cells {
         if { $name in [lindex $other 1] } {
@@ -162,8 +177,7 @@ proc eco::edits { block patches mapped choices } {
     foreach cell $cells {
       lappend signals {*}[dict values [lindex $cell 1]] [lindex $cell 2]
     }
-    lappend signals $output
-    foreach signal $signals {
+    foreach signal [concat $signals $output] {
       if { [string match net:* $signal] || [dict exists $wires $signal] } {
         continue
       }
@@ -182,6 +196,16 @@ proc eco::edits { block patches mapped choices } {
         lappend edits [list $spare $pin [expr { [string match net:* $signal] ? [string range $signal 4 end] :
           [dict get $wires $signal] }]]
       }
+    }
+    if { [dict get $patch mode] == "multi" } {
+      foreach target [dict get $patch targets] signal $output {
+        foreach load [dict get $target loads] {
+          lassign $load sink_inst sink_pin
+          lappend edits [list $sink_inst $sink_pin [expr { [string match net:* $signal] ? [string range $signal 4 end] :
+            [dict get $wires $signal] }]]
+        }
+      }
+      continue
     }
     lassign [dict get $patch sink] sink_inst sink_pin
     lappend edits [list $sink_inst $sink_pin [expr { [string match net:* $output] ? [string range $output 4 end] :
