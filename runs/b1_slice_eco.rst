@@ -137,17 +137,89 @@ first having missed a term of the flag's next state::
 It ends with 72 nets to route, none of which has wires at global route. The
 routing session was not run.
 
+A patch at several nets
+-----------------------
+
+The edit session now makes a change at several A0 nets at once. The level
+script names the condition under which B1's logic is A0's throughout
+(``unchanged_when``, for the slice ``request_credits`` of 2 or more). An A0
+net in the changed cones whose signature equals that of a B1 net wherever
+the condition holds, but not elsewhere, is a candidate, with that B1 net as
+its partner. The candidates are taken in topological order, and each one's
+loads are forced to its partner's value where that brings the endpoints
+closer to B1's and no endpoint further from it. A net that also feeds logic
+B1 keeps has only the loads moved that reach no endpoint made worse, and a
+target that the others make needless is dropped at the end. Each forced
+net's new function is a table over itself, the condition's register bits
+and a few A0 nets when four inputs are enough, or otherwise its partner's
+cone cut where A0 nets or other targets carry its inputs. All targets are
+mapped by ABC as one module, so that the credit term is shared, and the
+whole set is proved by the same ABC ``cec`` and Yosys SAT loop as before.
+Single-pin tables are still tried first, and they take the request gate.
+
+The run used the same ``5_1_grt`` copy and B1 netlist as the measurement
+above, with the edit session alone::
+
+  [INFO FLW-0870] round 1: 4 nets forced together for 14 endpoints
+  [INFO FLW-0870] round 1: ABC finds the patch unequal to B1 on {at least 3} {D:u_scan.group_pointer\[0\]} ...
+  [INFO FLW-0870] round 2: 4 nets forced together for 14 endpoints
+  [INFO FLW-0870] edited A0 equals B1 on all 6466 endpoints (ABC cec, round 2)
+
+.. list-table:: Targets of the scan fix
+   :header-rows: 1
+
+   * - A0 net
+     - what it carries
+     - loads moved
+     - function
+   * - ``_12537_``, ``_12606_``, ``_14244_``
+     - bits 0, 1 and 31 of the word multiplexer, inverted
+     - 2 each
+     - table over the net, the QN of ``request_credits[1]`` and ``_15814_`` (bits 2 and 3 clear)
+   * - ``_26086_``
+     - the group pointer's hold select
+     - 10 of 11
+     - B1's cone of ``_26401_``
+
+The eleventh load of ``_26086_`` feeds ``scan_group_valid``, which B1 does
+not change, so it stays on the old net. The first round's cone for
+``_26086_`` was cut at an A0 net that matched only on the random vectors,
+which ABC's counterexample corrected. A first version without the final
+pruning also forced ``_05936_``, whose partner matched by a rare term, and
+did not prove in three rounds.
+
+.. list-table:: Spare gates, edit session on the ``5_1_grt`` copy
+   :header-rows: 1
+
+   * - patch
+     - before
+     - after
+   * - request gate
+     - 2
+     - 2
+   * - scan fix
+     - 9,373 (per-endpoint cones)
+     - 14 (5 INVx1, 4 AOI21x1, 4 NOR2x1, 1 NAND2x1)
+   * - total, limit 19
+     - 9,375, stopped
+     - 16, proved before and after the database edit
+
+The session then found access points and left 34 nets to route (none had
+wires at global route): the 16 new ones, the A0 nets that the patch reads
+or whose loads moved, and four spare tie nets. The edit session took 39
+minutes on one thread, most of it in the two proof rounds and in pin
+access. The routing session was not run on this copy.
+
 What is left
 ------------
 
-- The edit session patches one pin at a time, so a change made at several
-  nets at once, as the scan fix is, becomes a copy of the endpoint cones. A
-  patch that feeds B1's nets to the loads of the A0 nets they replace is
-  needed. A trial of that kind, not kept, found 24 such nets that made all
-  211 changed endpoints equal on the vectors, but its cones, kept clear of
-  the nets downstream of its own sinks, took 1,395 gates.
-- No patch for the slice was applied, routed or proved on the database, and
-  nothing of the slice's B1 layout, sign-off or timing was run.
+- The patch was applied and proved on the global-route copy only. Its
+  routing, the slice's B1 layout on a final ``6_final.odb``, sign-off and
+  timing were not run in this record.
+- A pair found by signatures can rest on a rare term, which only a proof
+  round removes, at about 5 minutes a round on the slice.
+- The slice's configuration allows 12 rerouted nets, which this patch
+  exceeds (34), and its ``except`` list names the previous pass's spares.
 - The measurement above rests on the flow's synthesis of this checkout and
   the global-route database of the flow run in progress, not on a final
   ``6_final.odb``.
