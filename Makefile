@@ -12,7 +12,7 @@ export TMPDIR = /tmp
 all: place
 
 # checks of every landing
-ci: lint unit model-test bench trace-check place-ci check-floorplan early
+ci: lint unit model-test bench trace-check place-ci check-floorplan early b1-ci
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/voq_writer.json'))['files']))")
 SIM_MODELS = sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeregfile_128x64.sv sim/models/fakeram_256x64.sv
@@ -198,6 +198,13 @@ b1-bench: b1-rtl b1-tb
 	done < $(B1_BENCH)/runs; \
 	exit $$status
 
+# B1's checks of every landing: its RTL's lint, its bench runs with the model's B1 stepping, and sign-off's lock and
+# design checks of the three B1 configurations, which need no layout
+b1-ci: b1-lint b1-bench
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_b1.toml -j $(NUM_CORES) --only lock,design --out $(SIGNOFF_OUT)/ci_$${level}_b1 || exit 1; \
+	done
+
 # B1's layouts: each partition's spare patch on A0's routed database (B1_A0, % standing for the level) with its
 # views for the top, then the top's GDS merged with them, each compared with A0's GDS layer by layer
 B1_A0 ?= build/flow/%/results/asap7/%/base
@@ -206,7 +213,7 @@ B1_VIEWS = build/b1/views
 B1_THREADS ?= 4
 B1_GDS = $(B1_FLOW)/$(1)/results/asap7/$(1)/b1/6_final.gds
 
-.PHONY: b1-layout b1-signoff
+.PHONY: b1-layout b1-signoff b1-ci
 b1-layout: b1-rtl
 	for level in $(PARTITIONS); do \
 	  B1_RTL=$(B1_RTL) B1_THREADS=$(B1_THREADS) eco/b1_layout.sh $$level $(subst %,$$level,$(B1_A0)) $(B1_FLOW)/$$level \
