@@ -100,9 +100,21 @@ repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 
-# clock nets take double spacing from M3 up, which keeps signal wires off them. Double width as well left
-# thousands of rect-only and spacing markers after the first detailed-routing pass (27,976 in the slice
-# against 18,464 without it), so the width stays at the default; M2 is left alone so every sink's pin
-# keeps its access
+# clock trunks and branches take double spacing from M3 up, which keeps signal wires off them. Double width
+# as well left thousands of rect-only and spacing markers after the first detailed-routing pass (27,976 in
+# the slice against 18,464 without it), so the width stays at the default. Leaf nets keep the default rule:
+# with it the slice's first pass left 24,112 markers, mostly at sink pins, and the classifier's last marker
+# stood between a leaf and an SRAM's obstruction for over forty passes
 create_ndr -name clock_spacing -spacing {M3:M7 *2}
-assign_ndr -ndr clock_spacing -all_clocks
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } { continue }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]) } {
+      set leaf 1
+      break
+    }
+  }
+  if { !$leaf } { assign_ndr -ndr clock_spacing -net [$net getName] }
+}
