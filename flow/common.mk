@@ -48,4 +48,7 @@ export HOLD_SLACK_MARGIN = 8
 
 # routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+# a marker that the router can't clear is left for the ECO stage: the classifier held one for over forty
+# passes of one to two minutes each, against 64 by default
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_REPORT_METRICS = 1
