@@ -48,7 +48,7 @@ export HOLD_SLACK_MARGIN = 8
 
 # routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-# a marker that the router can't clear is left for the ECO stage: the classifier held one for over forty
-# passes of one to two minutes each, against 64 by default
+# a marker that the router can't clear is left for the ECO stage rather than 64 passes: the classifier held
+# its last one from pass 7 to pass 16, at one to two minutes a pass
 export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_REPORT_METRICS = 1

@@ -103,8 +103,8 @@ check_placement -verbose
 # clock trunks and branches take double spacing from M3 up, which keeps signal wires off them. Double width
 # as well left thousands of rect-only and spacing markers after the first detailed-routing pass (27,976 in
 # the slice against 18,464 without it), so the width stays at the default. Leaf nets keep the default rule:
-# with it the slice's first pass left 24,112 markers, mostly at sink pins, and the classifier's last marker
-# stood between a leaf and an SRAM's obstruction for over forty passes
+# with it the slice's first pass left 24,112 markers, mostly on M2 and M3, and the classifier's last marker
+# stood between a leaf and an SRAM's obstruction for nine passes
 create_ndr -name clock_spacing -spacing {M3:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] != "CLOCK" } { continue }
