@@ -34,5 +34,5 @@ layout_4,voq_slice,global route (clean rebuild; stage report at SS on placement 
 layout_4,voq_classifier,global route (clean rebuild; stage report at SS on placement estimates),21.9,0.0,-8.4,54,,19835,3148.2,52.7,layout_4.rst
 layout_4,voq_writer,global route (clean rebuild on the partitions' global-route views; stage report at SS on placement estimates),-40.2,-40.2,-7.7,0,,17673,2340.8,,layout_4.rst
 layout_4,voq_classifier,final (routed; flow report at SS),-1.9,-1.9,25.3,,0,19835,3148.2,52.7,layout_4.rst
-layout_4,voq_classifier,sign-off without simulation and DRC/LVS (SS and FF),0.0,,-6.3,,0,19835,3148.2,52.7,layout_4.rst
+layout_4,voq_classifier,sign-off without simulation and DRC/LVS (setup met at SS; hold at FF),,,-6.3,,0,19835,3148.2,52.7,layout_4.rst
 layout_4,voq_slice,detailed route unfinished at the session's end (markers after pass 2),,,,0,4055,40175,5581.4,51.8,layout_4.rst
