@@ -193,15 +193,18 @@ The shift mode failed by 3.7 ns from ``rst_n`` to ``ig_ready[0]``::
   fail output_setup/shift/SS: -3.7247 ns (at least 0), rst_n to ig_ready[0]; 8 of 1419 endpoints miss
   fail setup/shift/SS: -0.011003 ns (at least 0), rst_n to g_lane[1].u_lane.ready_q$_DFF_P_/D
 
-The shift SDC applied the asynchronous bound (1,250 ps) to every path from
+The shift SDC applies the asynchronous bound (1,250 ps) to every path from
 ``rst_n``, and in shift mode the scan-mode reset bypass carries ``rst_n``
-straight to the ready outputs, whose 4 ns output budget was then charged
-against it. The bound now ends at the synchronizer's first stage and the
-bypass paths are timed at the shift clock. Sign-off's slack check on the
-same database with the new SDC left only the hold misses and the pending
-row to remove (34 of 37 items). The slice's and the top's shift SDCs carry
-the same bound and are to be changed the same way once their databases can
-check the new pin lists.
+straight to the ready outputs, whose 4 ns output budget is then charged
+against it. Two changes of the SDC were tried on this database and
+withdrawn. Ending the bound at the synchronizer's first stage cleared both
+shift misses in sign-off's slack check, but sign-off's SDC check then asked
+for the shift budget on ``rst_n`` (at least 4 ns of input delay), which the
+bound into the synchronizer can't take. A wider bound to the outputs alone
+(5,250 ps) broke the specification's limit of 1.25 ns on any maximum delay.
+The miss is listed in the pending file, and its fix lies in the design: the
+bypass's path to the ready outputs is to be registered, or the outputs held
+in shift mode. The slice's and the top's shift SDCs carry the same bound.
 
 Not run on this database: bench, gate-level simulation, coverage, mutants,
 equivalence, crossings, DRC and LVS, and the clock check's result was not
