@@ -180,12 +180,33 @@ and ``report_checks`` through the named pins, slow libraries alone):
      - +4.5 ps, +4.8 ps
      - +4.4 ps, +4.9 ps
 
+Classifier on the final A0 database
+-----------------------------------
+
+The classifier was run again on A0's final ``6_final.odb`` of the current
+flow run, with B1's RTL and bench from this checkout, on 4 threads::
+
+  B1_RTL=$D/rtl B1_THREADS=4 eco/b1_layout.sh voq_classifier build/flow/voq_classifier/results/asap7/voq_classifier/base $D/voq_classifier
+  scripts/layer_compare.py .../base/6_final.gds $D/voq_classifier/results/asap7/voq_classifier/b1/6_final.gds
+  signoff run signoff/voq_classifier_b1.toml -j 2 --only lock,design,equiv,frozen --out build/signoff/b1dev_final_classifier \
+    -D designs=$D/designs -D a0=build/flow/voq_classifier/results/asap7/voq_classifier/base \
+    -D b1=$D/voq_classifier/results/asap7/voq_classifier/b1
+
+The edit session took 36 spare gates and ``spare_9_SDFHx1_L_0`` and proved
+in the second round. The first route attempt had 314 violations after its
+first pass, 38 after the second and third and none after the fourth, with
+72 nets rerouted (28 had wires) and 20,590 held. Edit to GDS took 20 minutes. The layer comparison passed
+(36 layers, 11 metal or via layers differ, M1 to M6 and V1 to V5), and
+``lock``, ``design``, ``equiv`` and ``frozen`` passed, the last with the 38
+names that the configuration's ``except`` now carries. Timing, the other
+checks and the slice's final layout were not run, because the slice's A0
+route had not finished.
+
 What is left
 ------------
 
-- Nothing was run on the final A0 databases, which were being built. The
-  configurations' ``except`` lists name this run's spares and must be taken
-  from the final run's report.
+- Of the final A0 databases only the classifier's was run. The slice's
+  configuration still names the previous pass's spares.
 - The slice's new path from the class bits misses setup by 1.8 ps on these
   databases. Spares are chosen by distance, not by slack.
 - A spare whose open pin lies under another net's wire is found only by a
