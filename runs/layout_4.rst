@@ -174,13 +174,13 @@ which take most of a full run::
      - clean rebuild
    * - setup, func, SS
      - -40.6 ps
-     - met (the pending row is to be removed)
+     - met (its pending row removed)
    * - hold, FF
      - -6.3 ps
      - -6.3 ps, 15 endpoints, on adjacent hops in lane 0
    * - static IR drop
      - 1.08% on VSS
-     - met (the pending row is to be removed)
+     - met (its pending row removed)
    * - slew at SS
      - scan_en unbuffered
      - 172 pins over 320 ps, worst 473 ps behind the hold buffer ``hold6291``

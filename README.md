@@ -15,15 +15,24 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
-closure pass (`runs/layout_3.rst`) rebuilt every level on a revised
+closure pass (`runs/layout_3.rst`) moved every level to a revised
 floorplan: a 126 x 91 um classifier at the east end of the middle row with
 the top's own region west of it, a 100.5 x 151.8 um slice, the clock window
 planned for the late derate, the top's edge registers on branches of the
-slices' trunks, and the fixes listed under Open below. All three levels
-reach global route with no negative slack and no overflow but the
-classifier's 65 units, and were in detailed routing when this was written.
-No level of the closure pass has been through sign-off, so the figures of
-the last column below are the flow's own. Nothing is signed off.
+slices' trunks, and the fixes listed under Open below. Its clean rebuild
+(`runs/layout_4.rst`, built at commit d7d888d) reached global route at
+every level in under an hour with no overflow but the classifier's 54
+units. Detailed routing is now the limit: the slice's first pass left
+24,112 markers and each full pass took about 95 minutes on 8 threads. The
+classifier routed with no marker after 16 passes (about 4.5 hours), and
+sign-off's physical and timing checks on it (no simulation, DRC or LVS)
+met setup at SS and the 1.0% IR-drop limit, and left hold at -6.3 ps at
+FF, 172 slew misses behind hold buffers and a shift-mode miss of the reset
+bypass into the ready outputs. The slice's route was down to 130 markers
+in its fourth pass and the top's stood at 17 to 25 through its stubborn
+passes when the session ended. The flow now
+keeps leaf clock nets off the double-spacing rule and ends routing after 24
+passes (commits after d7d888d, not yet run). Nothing is signed off.
 
 ## Targets against results
 
@@ -31,16 +40,16 @@ Figures are from the runs named in the fourth column, all recorded in `runs/`.
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, flow at global route (`layout_3`, commit 35465ba) |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) |
 |---|---|---|---|---|
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +25.7 ps, classifier +38.2 ps, top +16.0 ps |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | slice +25.8 ps, classifier +18.1 ps, top +26.2 ps (flow corners, global-route parasitics) |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) |
 | starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) |
-| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 39,983, classifier 19,518, top 17,250 placed cells at global route |
-| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.7%, classifier 52.4%; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 |
+| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route |
+| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 |
 | top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.1% and 1.9% (the resizer's threshold swap and the SLVT spares) |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level 230.7 to 307.9 ps (slice), 231.8 to 345.2 ps (classifier), top registers and branches 504 to 530 ps |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan |
 | static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) |
 | spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement |
 | coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run |
@@ -99,21 +108,28 @@ Open (each row of `signoff/pending` gives its figure and cause):
 
 - Every level of the closure pass still has to finish detailed routing and
   go through sign-off; until then the pending rows keep the second
-  layouts' figures. The first detailed routes with double-width clock nets
-  broke the kit's rect-only and spacing rules in thousands of places and
-  were restarted with double spacing alone.
+  layouts' figures. Detailed routing takes most of a session: in the clean
+  rebuild (`runs/layout_4.rst`) the classifier needed 16 passes and about
+  4.5 hours, the last marker (a leaf clock net against an SRAM's
+  obstruction) alone standing for nine passes, and the slice's first three
+  passes took about 4.5 hours. The flow now gives only clock trunks and
+  branches the double-spacing rule and ends routing after 24 passes, with
+  a marker that is left for the ECO stage; neither change has been routed
+  yet.
 - Flat timing and the flat insertion and skew check wait for the closure
-  pass's routed levels. The top's routed database of this pass was built
-  before its spare flops joined the slices' branches.
+  pass's routed levels.
 - The top's IR drop: the command places each hardened block's whole current
   at one node at the block's centre (`tool:` row); `make ir-split` stands
   in. The partitions' own drops (1.54% and 1.08% in the second layouts)
   wait for the closure pass's sign-off with the closer M5 straps.
-- B1: its bench found that classes 6 and 7 starved while a slice held one
-  credit; B1's scan now walks one group at a time below two credits
-  (`runs/b1_bench.rst`), which needs about 12 spare gates a slice, more than
-  the slice's ECO script yet allows. The ECO on the final A0 databases, B1's
-  sign-off, its layer comparison and the release are still to come.
+- B1: the classifier's ECO edit session proves its patch with 36 spare gates
+  and a spare flop on the current global-route database. The slice's B1
+  needs 19 spare gates by Yosys's count (16 for the scan fix of
+  `runs/b1_bench.rst`, 3 for the request gate), but the edit session patches
+  one net at a time and for the scan fix copies whole cones (9,375 gates),
+  so it stops (`runs/b1_slice_eco.rst`); a patch of several nets at once is
+  still to be written. The ECO on the final A0 databases, B1's sign-off, its
+  layer comparison and the release are still to come.
 - The top's `levels` check waits for both partitions to pass.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the second
   layouts' recorded figures.
@@ -156,11 +172,13 @@ the reference model's own tests, the sign-off command's `lock`, `design` and
 `coverage` checks on every level and its `bench` and `mutants` checks on the
 top, every bench run replayed through the reference model, the slice through
 global placement with its checks, the floorplan and scan check, and
-`signoff run --early` on every level.
+`signoff run --early` on every level, and B1's checks (`make b1-ci`: its
+lint, its twelve bench runs with the model's B1 stepping, and sign-off's
+`lock` and `design` checks of the three B1 configurations).
 
 Other targets: `make model` (the Murphi models, outside CI), `make layout`
 (every level to GDS, partitions first, each leaving its views for the top),
 `make signoff` (layout, then `signoff run` on every level and the project's
 own checks, the IR-drop split among them), `make handoff` (the hand-off
 views of every level), `make place`, `make synth`, and for stepping B1
-`make b1-rtl`, `b1-lint`, `b1-unit`, `b1-tb` and `b1-bench` (B1's ECO scripts in `eco/` are run by hand so far).
+`make b1-rtl`, `b1-lint`, `b1-unit`, `b1-tb`, `b1-bench`, `b1-ci`, `b1-layout` (each partition's ECO on A0's routed database, the top's merged GDS and the layer comparison) and `b1-signoff`.
