@@ -140,9 +140,10 @@ obstruction of lane 1's map SRAM, standing from pass 7 to pass 16::
 
   12437 1264 1061 22 3 3 1 1 1 1 1 1 0
 
-The slice's route and the top's were still running when this record was
-written (the slice in pass 3 after 4,055 markers, the top in its stubborn
-passes at 17), and ended with the session.
+The slice's third pass brought it to 130 markers, and it was in its
+fourth when the session ended, about 5 hours 20 minutes after its route
+began. The top's route went 7,015, 726, 328, then 18 to 25 markers through
+its stubborn passes, and was stopped in pass 27 as not converging.
 
 Two changes follow for the next route, neither run yet. Leaf clock nets
 keep the default rule and only trunks and branches take double spacing
