@@ -19,11 +19,10 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# rst_n takes the asynchronous bound of the functional mode into its synchronizer, which it enters whatever
-# the tester's timing. Its paths through the scan-mode reset bypass are timed at the shift clock: under the
-# bound they had failed by 3.7 ns into the ready outputs, whose budget is the tester's
+# rst_n takes the asynchronous bound of the functional mode, since it enters the synchronizer whatever the
+# tester's timing, and in this mode it also reaches the registers through the scan-mode reset bypass
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_reset_sync.u_sync.stage1*/D}]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 
 # on-chip variation
 set_timing_derate -early 0.95
