@@ -95,8 +95,8 @@ of the flow. The first passes, with their markers:
      - 24,112
      - 4,728
      - 4,055
-     - see below
-     - pin access and pass 0 took 80 minutes, passes 1 and 2 about 95 each
+     - 130, 6, 0
+     - 4 hours 50 minutes on 8 threads; pin access and pass 0 took 80 minutes, passes 1 and 2 about 95 each
    * - ``voq_classifier``
      - 12,437
      - 1,264
@@ -140,9 +140,13 @@ obstruction of lane 1's map SRAM, standing from pass 7 to pass 16::
 
   12437 1264 1061 22 3 3 1 1 1 1 1 1 0
 
-The slice's third pass brought it to 130 markers, and it was in its
-fourth when the session ended, about 5 hours 20 minutes after its route
-began. The top's route went 7,015, 726, 328, then 18 to 25 markers through
+The slice's route ended with no marker after its sixth pass, 4 hours 50
+minutes on 8 threads (613% processor use, 17.1 GB at its peak)::
+
+  24112 4728 4055 130 6 0
+
+Its final stage was still running when this record was written, so the
+slice has no sign-off figure from this rebuild. The top's route went 7,015, 726, 328, then 18 to 25 markers through
 its stubborn passes, and was stopped in pass 27 as not converging.
 
 Two changes follow for the next route, neither run yet. Leaf clock nets

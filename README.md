@@ -28,9 +28,10 @@ classifier routed with no marker after 16 passes (about 4.5 hours), and
 sign-off's physical and timing checks on it (no simulation, DRC or LVS)
 met setup at SS and the 1.0% IR-drop limit, and left hold at -6.3 ps at
 FF, 172 slew misses behind hold buffers and a shift-mode miss of the reset
-bypass into the ready outputs. The slice's route was down to 130 markers
-in its fourth pass and the top's stood at 17 to 25 through its stubborn
-passes when the session ended. The flow now
+bypass into the ready outputs. The slice routed with no marker after six
+passes (4 hours 50 minutes) and has no sign-off figure yet. The top's
+route, on the partitions' global-route views, stood at 17 to 25 markers
+through its stubborn passes and was stopped. The flow now
 keeps leaf clock nets off the double-spacing rule and ends routing after 24
 passes (commits after d7d888d, not yet run). Nothing is signed off.
 
@@ -122,14 +123,16 @@ Open (each row of `signoff/pending` gives its figure and cause):
   at one node at the block's centre (`tool:` row); `make ir-split` stands
   in. The partitions' own drops (1.54% and 1.08% in the second layouts)
   wait for the closure pass's sign-off with the closer M5 straps.
-- B1: the classifier's ECO edit session proves its patch with 36 spare gates
-  and a spare flop on the current global-route database. The slice's B1
-  needs 19 spare gates by Yosys's count (16 for the scan fix of
-  `runs/b1_bench.rst`, 3 for the request gate), but the edit session patches
-  one net at a time and for the scan fix copies whole cones (9,375 gates),
-  so it stops (`runs/b1_slice_eco.rst`); a patch of several nets at once is
-  still to be written. The ECO on the final A0 databases, B1's sign-off, its
-  layer comparison and the release are still to come.
+- B1: on A0's routed classifier of the clean rebuild, the classifier's ECO
+  took 36 spare gates and a spare flop, routed 72 nets with no violation,
+  and passes the layer comparison and sign-off's `lock`, `design`, `equiv`
+  and `frozen` checks (`runs/b1_eco.rst`). The slice's edit session now
+  patches the scan fix at four nets at once with 14 spare gates (16 with
+  the request gate, against Yosys's 19), proved on the slice's global-route
+  database (`runs/b1_slice_eco.rst`); it has not yet run on the routed
+  slice, whose configuration still names the previous pass's spares and
+  allows 12 rerouted nets where this patch needs 34. B1's full sign-off,
+  the top's B1 layout and the release are still to come.
 - The top's `levels` check waits for both partitions to pass.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the second
   layouts' recorded figures.
