@@ -152,7 +152,7 @@ its stubborn passes, and was stopped in pass 27 as not converging.
 Two changes follow for the next route, neither run yet. Leaf clock nets
 keep the default rule and only trunks and branches take double spacing
 (104 of the classifier's 627 clock nets on its tree database), since the
-markers sit mostly on M2 and M3 at sink pins and the last one stood between
+markers sit mostly on M2 and M3 and the last one stood between
 a leaf and an SRAM. Detailed routing ends after 24 passes, and a marker
 that is left goes to the ECO stage.
 
