@@ -145,8 +145,13 @@ minutes on 8 threads (613% processor use, 17.1 GB at its peak)::
 
   24112 4728 4055 130 6 0
 
-Its final stage was still running when this record was written, so the
-slice has no sign-off figure from this rebuild. The top's route went 7,015, 726, 328, then 18 to 25 markers through
+Its final report (SS alone, on the final extraction) reads -19.7 ps of
+setup (-35.9 ps in all) at ``g_bank[2].u_bank.e2_count[0]`` and
+``link_valid[3]``, +25.5 ps of hold, 51.8% utilization, and clock arrival
+from 205.1 to 284.2 ps (79 ps of skew). Sign-off was not run on it within
+the session.
+
+.. image:: voq_slice_layout_4_routed.png The top's route went 7,015, 726, 328, then 18 to 25 markers through
 its stubborn passes, and was stopped in pass 27 as not converging.
 
 Two changes follow for the next route, neither run yet. Leaf clock nets

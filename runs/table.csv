@@ -37,3 +37,4 @@ layout_4,voq_classifier,final (routed; flow report at SS),-1.9,-1.9,25.3,,0,1983
 layout_4,voq_classifier,sign-off without simulation and DRC/LVS (setup met at SS; hold at FF),,,-6.3,,0,19835,3148.2,52.7,layout_4.rst
 layout_4,voq_slice,detailed route (6 passes; final stage unfinished at the session's end),,,,0,0,40175,5581.4,51.8,layout_4.rst
 layout_4,voq_writer,detailed route stopped in pass 27 (not converging; on the partitions' global-route views),,,,0,25,17673,2340.8,,layout_4.rst
+layout_4,voq_slice,final (routed; flow report at SS),-19.7,-35.9,25.5,,0,40175,5581.4,51.8,layout_4.rst

@@ -29,7 +29,8 @@ sign-off's physical and timing checks on it (no simulation, DRC or LVS)
 met setup at SS and the 1.0% IR-drop limit, and left hold at -6.3 ps at
 FF, 172 slew misses behind hold buffers and a shift-mode miss of the reset
 bypass into the ready outputs. The slice routed with no marker after six
-passes (4 hours 50 minutes) and has no sign-off figure yet. The top's
+passes (4 hours 50 minutes); its final report reads -19.7 ps of setup at
+SS and +25.5 ps of hold, and it has not been through sign-off yet. The top's
 route, on the partitions' global-route views, stood at 17 to 25 markers
 through its stubborn passes and was stopped. The flow now
 keeps leaf clock nets off the double-spacing rule and ends routing after 24
