@@ -17,7 +17,7 @@ close $in
 # the touched nets alone, every other net held as fixed wiring, so that global routing too takes only them.
 # The access points were found in the edit session, and the router's own pin access here ends in a crash
 # as it writes them back
-set held [eco::hold_wires $block $touched]
+set held [eco::hold_wires $block $touched [eco::wire_patches $block [file join $work patches.def]]]
 note "nets held as fixed wiring: [llength $held]"
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion

@@ -276,8 +276,58 @@ proc eco::apply { block edits } {
 
 # every other net's routing stands in as special wiring, which the router takes as fixed, and its own wire is
 # set aside. The router otherwise reworks the whole block from its first pass (40 minutes and 16 GB on the slice)
-proc eco::hold_wires { block touched } {
+# A wire's patches (the router's rectangles that meet a layer's minimum area) are no part of its paths, so
+# they are read from the block's DEF, written to the file def and removed: net name -> list of
+# {layer xMin yMin xMax yMax} in database units
+proc eco::wire_patches { block def } {
+  write_def $def
+  set in [open $def]
+  set patches [dict create]
+  set in_nets 0
+  set name ""
+  set count 0
+  while { [gets $in line] >= 0 } {
+    if { !$in_nets } {
+      if { [regexp {^UNITS DISTANCE MICRONS ([0-9]+) ;} $line -> units] && $units != [$block getDbUnitsPerMicron] } {
+        error "the DEF's units ($units) are not the database's"
+      }
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if { [string match "END NETS*" $line] } {
+      break
+    }
+    if { [regexp {^\s*- (\S+)} $line -> def_name] } {
+      set name $def_name
+    }
+    if { [string first RECT $line] < 0 } {
+      continue
+    }
+    if { ![regexp {(\S+) \( (-?[0-9]+) (-?[0-9]+) \) RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} $line -> \
+           layer x y dx0 dy0 dx1 dy1] } {
+      error "unparsed patch in the DEF: $line"
+    }
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net == "NULL" } {
+      error "the DEF's net $name is not in the database"
+    }
+    dict lappend patches [$net getName] [list $layer [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] \
+      [expr { $y + $dy1 }]]
+    incr count
+  }
+  close $in
+  file delete $def
+  utl::info FLW 885 "wire patches read: $count on [dict size $patches] nets"
+  return $patches
+}
+
+# every other net's wires (with its patches, when given) become fixed special wiring for the router
+proc eco::hold_wires { block touched { patches {} } } {
   set held {}
+  set tech [[$block getDb] getTech]
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
@@ -304,6 +354,12 @@ proc eco::hold_wires { block touched } {
         } else {
           odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
+      }
+    }
+    if { [dict exists $patches [$net getName]] } {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x0 y0 x1 y1
+        odb::dbSBox_create $special [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
       }
     }
     # the router reads every net's guides and stops on those of a special net, so they are set aside too

@@ -4,6 +4,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -403,6 +404,17 @@ def classifier_plan(ports, masters, macro, macro_count, core, die, layer_info):
     return placements, bands
 
 
+def die_area_goal(level):
+    """The specification's goal on the partition's die area, from its limits in signoff/."""
+    path = Path(__file__).resolve().parent.parent / "signoff" / f"{level}.limits.toml"
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        raise SystemExit(f"{path}: expected one die_area_um2 goal, found {len(goals)}")
+    return goals[0]
+
+
 def partition(level, netlist, out):
     spec = LEVELS[level]
     ports, instances = kit.read_netlist(netlist, level)
@@ -447,12 +459,19 @@ def partition(level, netlist, out):
 
     core_x0 = PARTITION_MARGIN_X
     core_y0 = PARTITION_MARGIN_Y
-    die_width = round(core_width + 2 * PARTITION_MARGIN_X, 3)
     die_height = round(core_height + 2 * PARTITION_MARGIN_Y, 3)
     # mirrored copies keep their pins on the top's M6 tracks only if the height is 0.032 off the M6 pitch
     m6 = layer_info["M6"]
     while abs(((die_height - 2 * m6["offset"]) / m6["pitch"]) - round((die_height - 2 * m6["offset"]) / m6["pitch"])) > 1e-6:
         die_height = round(die_height + 0.001, 3)
+    # the specification's die area goal caps the width: the clean rebuild's netlist came out a little larger
+    # than the plan's, and the 52% target then gave the slice 15,359 um2 against 15,300
+    goal = die_area_goal(level)
+    widest_core = math.floor((goal / die_height - 2 * PARTITION_MARGIN_X) / site_width + 1e-9) * site_width
+    core_width = round(min(core_width, widest_core), 4)
+    die_width = round(core_width + 2 * PARTITION_MARGIN_X, 3)
+    if die_width * die_height > goal + 1e-6:
+        raise SystemExit(f"{level}: die {die_width} x {die_height} um is over the goal of {goal} um2")
     die = [0.0, 0.0, die_width, die_height]
     core = [core_x0, core_y0, round(core_x0 + core_width, 4), round(core_y0 + core_height, 4)]
 

@@ -94,29 +94,42 @@ report_layout:
 # buffer, with a clock slew over ECO_CLOCK_SLEW at any corner, get one of their own; the margins are in ps, the slew margin in percent
 ECO_CLOCK_REACH ?= 25
 ECO_CLOCK_SLEW ?= 150
+# a later round takes far registers whose clock pins still miss the 60 ps limit at TT (about 75 ps at SS)
+ECO_CLOCK_SLEW_REG ?= $(if $(filter 1,$(ECO_ROUND)),$(ECO_CLOCK_SLEW),75)
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 12
 # a marker against held wiring stays whatever the passes, and the next attempt routes that net too
 ECO_ROUTE_ITERATIONS ?= 12
-ECO_ARGS = ECO_FROM=../base ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+# Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
+# eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
+# one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
+ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),2,1)
+ECO_ROUND ?= 1
+ECO_FROM = $(if $(filter 1,$(ECO_ROUND)),../base,../eco)
+ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	ECO_CLOCK_SLEW_REG=$(ECO_CLOCK_SLEW_REG) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 # The route session holds every other net as fixed wiring; a held net that blocks a new pin is named in the
 # markers and routed too in the next attempt
 ECO_OBJECTS = $(WORK_HOME)/objects/asap7/$(LEVEL)/eco/eco
-eco: eco_edit eco_route
+ECO_STEM = 6_0_eco$(if $(filter 1,$(ECO_ROUND)),,_round$(ECO_ROUND))
+eco:
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$round eco_edit eco_route || exit 1; \
+	done
 
 eco_edit:
 	rm -rf $(ECO_OBJECTS)
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
-	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_ARGS)"
+	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=$(ECO_STEM) $(ECO_ARGS)"
 
 eco_route:
 	rm -f $(ECO_OBJECTS)/release.txt $(ECO_OBJECTS)/markers.txt $(WORK_HOME)/results/asap7/$(LEVEL)/eco/6_0_eco_partial.odb
 	for attempt in 1 2 3; do \
 	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
-	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt $(ECO_ARGS)" \
+	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route_$$attempt $(ECO_ARGS)" \
 	    && break; \
 	  [ $$attempt -lt 3 ] && [ -s $(ECO_OBJECTS)/markers.txt ] || exit 1; \
 	done

@@ -7,19 +7,35 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] w]
+# round 1 starts the report; a later round, on the previous round's routing, adds to it
+set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] [expr { $::env(ECO_ROUND) == 1 ? "w" : "a" }]]
+puts $report "round $::env(ECO_ROUND), from $::env(ECO_FROM)/6_final.odb"
 proc note { text } {
   puts $::report $text
   flush $::report
   utl::info FLW 880 $text
 }
 
-# the final report's extraction, read for each corner, as sign-off reads it one corner at a time
+# the final report's extraction, read for each corner, as sign-off reads it one corner at a time. It runs
+# in a session of its own on a copy of the database, since extract_parasitics drops the wires' patches
+# (the router's rectangles that meet a layer's minimum area) from the database that it reads
 proc extract { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy [file join $::env(OBJECTS_DIR) $name.odb]
   set spef [file join $::env(OBJECTS_DIR) $name.spef]
-  write_spef $spef
+  set script [file join $::env(OBJECTS_DIR) $name.tcl]
+  write_db $copy
+  set out [open $script w]
+  puts $out [list read_db $copy]
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $out [list write_spef $spef]
+  close $out
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $::env(OBJECTS_DIR) $name.log] 2>@1
+  if { ![file exists $spef] } {
+    utl::error FLW 886 "the extraction of $name wrote no SPEF"
+  }
+  file delete $copy
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -64,7 +80,8 @@ foreach inst [$block getInsts] {
 # buffer (the classifier's lane 0 sideband registers beside its west pins, on a branch of a gate at the
 # lane's centre), and that one wire set their clock slew (335 ps at TT) and arrival. Sinks more than
 # ECO_CLOCK_REACH um from their buffer whose clock slew exceeds ECO_CLOCK_SLEW ps at any corner go one level
-# up, under a buffer of their own at their centre
+# up, under a buffer of their own at their centre. A register's or memory's own clock pin, where the clock
+# slew limit applies, is judged against ECO_CLOCK_SLEW_REG instead
 set reach [expr { $::env(ECO_CLOCK_REACH) * $dbu }]
 # a register's or memory's clock pin, or the input of a leaf buffer that clocks registers; the trunk's own
 # long wires between buffers stay as built
@@ -89,6 +106,8 @@ proc eco_leaf_sink { iterm } {
   return 0
 }
 set count 0
+# a later round's buffers take the round in their names, beside the earlier rounds' ones
+set prefix [expr { $::env(ECO_ROUND) == 1 ? "eco" : "eco_r$::env(ECO_ROUND)" }]
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -118,7 +137,9 @@ foreach net [$block getNets] {
       continue
     }
     set slew [get_property [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
-    if { $slew > $::env(ECO_CLOCK_SLEW) } {
+    set load_master [[$load getInst] getMaster]
+    set limit [expr { [$load_master isBlock] || [$load_master isSequential] ? $::env(ECO_CLOCK_SLEW_REG) : $::env(ECO_CLOCK_SLEW) }]
+    if { $slew > $limit } {
       lappend far $load
     }
   }
@@ -151,8 +172,8 @@ foreach net [$block getNets] {
     }
     set x [expr { $x / [llength $group] }]
     set y [expr { $y / [llength $group] }]
-    set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_eco_$count]
-    set new_net [odb::dbNet_create $block clknet_eco_$count]
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_${prefix}_$count]
+    set new_net [odb::dbNet_create $block clknet_${prefix}_$count]
     $new_net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -162,8 +183,8 @@ foreach net [$block getNets] {
       $load disconnect
       $load connect $new_net
     }
-    note [format "clock: %s drove %d sinks over %.0f um away; they now hang on clkbuf_eco_%d at (%.1f, %.1f) from %s: %s" \
-      [$driver_inst getName] [llength $group] $::env(ECO_CLOCK_REACH) $count [expr { double($x) / $dbu }] \
+    note [format "clock: %s drove %d sinks over %.0f um away; they now hang on clkbuf_%s_%d at (%.1f, %.1f) from %s: %s" \
+      [$driver_inst getName] [llength $group] $::env(ECO_CLOCK_REACH) $prefix $count [expr { double($x) / $dbu }] \
       [expr { double($y) / $dbu }] [$upstream getName] [join $names {, }]]
     incr count
   }

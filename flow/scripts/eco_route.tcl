@@ -116,7 +116,7 @@ foreach name $released {
 note "route attempt ([expr { $resume ? "from the previous attempt" : "from the edit session" }]):\
  [llength $touched] nets, [llength $released] of them released around new cells or markers"
 
-set held [eco::hold_wires $block $touched]
+set held [eco::hold_wires $block $touched [eco::wire_patches $block [file join $work patches.def]]]
 note "nets held as fixed wiring: [llength $held]"
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion
@@ -158,6 +158,8 @@ foreach name $touched {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+# written before the extraction, which drops the wires' patches
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 
 # the result on its own extraction, read for each corner
 define_process_corner -ext_model_index 0 X
@@ -175,6 +177,11 @@ foreach corner $::env(CORNERS) {
 note "after: slew violations [sta::max_slew_violation_count]"
 close $report
 
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-file copy -force [file join $::env(RESULTS_DIR) $::env(ECO_FROM) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+# the constraints stay the base route's; 6_final.sdc is what a later round and the views read
+set sdc [file normalize [file join $::env(RESULTS_DIR) $::env(ECO_FROM) 6_final.sdc]]
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  if { [file normalize [file join $::env(RESULTS_DIR) $name]] != $sdc } {
+    file copy -force $sdc [file join $::env(RESULTS_DIR) $name]
+  }
+}
 exit
