@@ -303,7 +303,7 @@ proc eco::wire_patches { block def } {
     if { [string first RECT $line] < 0 } {
       continue
     }
-    if { ![regexp {(\S+) \( (-?[0-9]+) (-?[0-9]+) \) RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} $line -> \
+    if { ![regexp {(\S+)(?: TAPER)? \( (-?[0-9]+) (-?[0-9]+) \) RECT \( (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) (-?[0-9]+) \)} $line -> \
            layer x y dx0 dy0 dx1 dy1] } {
       error "unparsed patch in the DEF: $line"
     }
@@ -313,6 +313,9 @@ proc eco::wire_patches { block def } {
     }
     if { $net == "NULL" } {
       error "the DEF's net $name is not in the database"
+    }
+    if { [[[$block getDb] getTech] findLayer $layer] == "NULL" } {
+      error "the DEF's patch is on no layer of the technology: $line"
     }
     dict lappend patches [$net getName] [list $layer [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] \
       [expr { $y + $dy1 }]]
