@@ -127,26 +127,70 @@ set violations [detailed_route_num_drvs]
 eco::release_wires $held
 note "detailed route violations: $violations"
 
-if { $violations > 0 } {
-  set in [open $drc]
-  set text [read $in]
-  close $in
-  set out [open [file join $work release.txt] w]
+# a failed attempt leaves its routing, the nets named in the markers and the markers' boxes for the next one
+proc fail_attempt { text count what } {
+  set out [open [file join $::work release.txt] w]
   foreach name [lsort -unique [lmap {- name} [regexp -all -inline {net:([^ \n]+)} $text] { set name }]] {
     if { $name ni {VDD VSS} } {
       puts $out $name
     }
   }
   close $out
-  set out [open [file join $work markers.txt] w]
-  set dbu [$block getDbUnitsPerMicron]
+  set out [open [file join $::work markers.txt] w]
+  set dbu [$::block getDbUnitsPerMicron]
   foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
     puts $out [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
   }
   close $out
-  close $report
-  write_db $partial
-  utl::error FLW 883 "the ECO route left $violations violations"
+  close $::report
+  write_db $::partial
+  utl::error FLW 883 "the ECO route left $count $what"
+}
+
+if { $violations > 0 } {
+  set in [open $drc]
+  set text [read $in]
+  close $in
+  fail_attempt $text $violations violations
+}
+
+# The router reads held wiring as special nets and judges no corner spacing against it: on the classifier
+# sign-off's routing check found 377 corner-spacing markers between new and held wires after a route with
+# none reported. The result is therefore checked afresh, every net a regular one again, in a session of its
+# own, and an attempt with any corner-spacing marker fails and hands its markers to the next one
+set copy [file join $work routed.odb]
+set check [file join $work corner_check.rpt]
+set script [file join $work corner_check.tcl]
+write_db $copy
+set die [$block getDieArea]
+set out [open $script w]
+puts $out [list read_db $copy]
+puts $out [list set_thread_count $::env(NUM_CORES)]
+puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
+  -marker_name eco]
+close $out
+file delete $check
+exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $work corner_check.log] 2>@1
+if { ![file exists $check] } {
+  utl::error FLW 887 "the corner-spacing check wrote no report"
+}
+file delete $copy
+set in [open $check]
+set text [read $in]
+close $in
+set corners {}
+set blocks [regexp -all -inline {violation type: [^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
+if { [llength $blocks] != [regexp -all {violation type:} $text] } {
+  utl::error FLW 888 "unparsed markers in $check"
+}
+foreach item $blocks {
+  if { [string match "violation type: Corner Spacing*" $item] } {
+    lappend corners $item
+  }
+}
+note "corner-spacing check: [llength $corners] corner-spacing markers of [llength $blocks]"
+if { [llength $corners] > 0 } {
+  fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
 }
 foreach name $touched {
   set net [$block findNet $name]
