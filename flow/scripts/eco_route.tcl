@@ -157,38 +157,61 @@ if { $violations > 0 } {
 # The router reads held wiring as special nets and judges no corner spacing against it: on the classifier
 # sign-off's routing check found 377 corner-spacing markers between new and held wires after a route with
 # none reported. The result is therefore checked afresh, every net a regular one again, in a session of its
-# own, and an attempt with any corner-spacing marker fails and hands its markers to the next one
-set copy [file join $work routed.odb]
-set check [file join $work corner_check.rpt]
-set script [file join $work corner_check.tcl]
-write_db $copy
-set die [$block getDieArea]
-set out [open $script w]
-puts $out [list read_db $copy]
-puts $out [list set_thread_count $::env(NUM_CORES)]
-puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
-  -marker_name eco]
-close $out
-file delete $check
-exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $work corner_check.log] 2>@1
-if { ![file exists $check] } {
-  utl::error FLW 887 "the corner-spacing check wrote no report"
+# own. A bare drt::check_drc also reports a few markers at its own tiles' edges (17 corner-spacing ones on
+# the classifier's base route, which sign-off passes), so only markers that the base route lacks count (a
+# later round's starting database carries the earlier rounds' wires), and an attempt with any hands them to
+# the next one
+proc corner_markers { db name } {
+  set check [file join $::work $name.rpt]
+  set script [file join $::work $name.tcl]
+  set die [$::block getDieArea]
+  set out [open $script w]
+  puts $out [list read_db $db]
+  puts $out [list set_thread_count $::env(NUM_CORES)]
+  puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
+    -marker_name eco]
+  close $out
+  file delete $check
+  exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $::work $name.log] 2>@1
+  if { ![file exists $check] } {
+    utl::error FLW 887 "the check $name wrote no report"
+  }
+  set in [open $check]
+  set text [read $in]
+  close $in
+  set blocks [regexp -all -inline {violation type: [^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
+  if { [llength $blocks] != [regexp -all {violation type:} $text] } {
+    utl::error FLW 888 "unparsed markers in $check"
+  }
+  set corners [dict create]
+  foreach item $blocks {
+    if { [string match "violation type: Corner Spacing*" $item] && [regexp {bbox = [^\n]*} $item box] } {
+      dict set corners $box $item
+    }
+  }
+  return $corners
 }
-file delete $copy
-set in [open $check]
-set text [read $in]
+set from_markers [file join $work corner_from.txt]
+if { ![file exists $from_markers] } {
+  set from [corner_markers [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]] corner_from]
+  set out [open $from_markers w]
+  puts $out [join [dict keys $from] \n]
+  close $out
+}
+set in [open $from_markers]
+set known [split [string trim [read $in]] \n]
 close $in
+set copy [file join $work routed.odb]
+write_db $copy
+set found [corner_markers $copy corner_check]
+file delete $copy
 set corners {}
-set blocks [regexp -all -inline {violation type: [^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
-if { [llength $blocks] != [regexp -all {violation type:} $text] } {
-  utl::error FLW 888 "unparsed markers in $check"
-}
-foreach item $blocks {
-  if { [string match "violation type: Corner Spacing*" $item] } {
+dict for {box item} $found {
+  if { $box ni $known } {
     lappend corners $item
   }
 }
-note "corner-spacing check: [llength $corners] corner-spacing markers of [llength $blocks]"
+note "corner-spacing check: [llength $corners] new markers ([dict size $found] in all, [llength $known] in the base route)"
 if { [llength $corners] > 0 } {
   fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
 }
