@@ -128,10 +128,13 @@ eco_edit:
 eco_route:
 	rm -f $(ECO_OBJECTS)/release.txt $(ECO_OBJECTS)/markers.txt $(WORK_HOME)/results/asap7/$(LEVEL)/eco/6_0_eco_partial.odb
 	for attempt in 1 2 3 4 5 6; do \
+	  rm -f $(ECO_OBJECTS)/attempt_failed; \
 	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
 	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route_$$attempt $(ECO_ARGS)" \
+	    && $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
+	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_check_$$attempt $(ECO_ARGS)" \
 	    && break; \
-	  [ $$attempt -lt 6 ] && [ -s $(ECO_OBJECTS)/markers.txt ] || exit 1; \
+	  [ $$attempt -lt 6 ] && [ -f $(ECO_OBJECTS)/attempt_failed ] || exit 1; \
 	done
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET="do-6_report do-gds"
 

@@ -1,20 +1,14 @@
 # closure ECO, route session: the nets that the edit session changed are routed with every other net held as
-# fixed wiring, then fill, the final extraction and the fill step's outputs for the stock final report. A
-# failed attempt leaves its routing and markers for the next one
+# fixed wiring, and the result is written as 6_0_eco_routed.odb for eco_check.tcl. A failed attempt leaves
+# its routing and markers for the next one
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/eco/spares.tcl
-set work [file join $::env(OBJECTS_DIR) eco]
-set partial [file join $::env(RESULTS_DIR) 6_0_eco_partial.odb]
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set resume [file exists $partial]
 load_design [expr { $resume ? "6_0_eco_partial.odb" : "6_0_eco_edited.odb" }] $::env(ECO_FROM)/6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
-proc note { text } {
-  puts $::report $text
-  flush $::report
-  utl::info FLW 882 $text
-}
 
 # the first attempt routes the nets that the edit session changed; a later one starts from the previous
 # attempt's routing and takes only the nets at its markers
@@ -127,26 +121,6 @@ set violations [detailed_route_num_drvs]
 eco::release_wires $held
 note "detailed route violations: $violations"
 
-# a failed attempt leaves its routing, the nets named in the markers and the markers' boxes for the next one
-proc fail_attempt { text count what } {
-  set out [open [file join $::work release.txt] w]
-  foreach name [lsort -unique [lmap {- name} [regexp -all -inline {net:([^ \n]+)} $text] { set name }]] {
-    if { $name ni {VDD VSS} } {
-      puts $out $name
-    }
-  }
-  close $out
-  set out [open [file join $::work markers.txt] w]
-  set dbu [$::block getDbUnitsPerMicron]
-  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-    puts $out [lmap value [list $x0 $y0 $x1 $y1] { expr { round($value * $dbu) } }]
-  }
-  close $out
-  close $::report
-  write_db $::partial
-  utl::error FLW 883 "the ECO route left $count $what"
-}
-
 if { $violations > 0 } {
   set in [open $drc]
   set text [read $in]
@@ -154,67 +128,6 @@ if { $violations > 0 } {
   fail_attempt $text $violations violations
 }
 
-# The router reads held wiring as special nets and judges no corner spacing against it: on the classifier
-# sign-off's routing check found 377 corner-spacing markers between new and held wires after a route with
-# none reported. The result is therefore checked afresh, every net a regular one again, in a session of its
-# own. A bare drt::check_drc also reports a few markers at its own tiles' edges (17 corner-spacing ones on
-# the classifier's base route, which sign-off passes), so only markers that the base route lacks count (a
-# later round's starting database carries the earlier rounds' wires), and an attempt with any hands them to
-# the next one
-proc corner_markers { db name } {
-  set check [file join $::work $name.rpt]
-  set script [file join $::work $name.tcl]
-  set die [$::block getDieArea]
-  set out [open $script w]
-  puts $out [list read_db $db]
-  puts $out [list set_thread_count $::env(NUM_CORES)]
-  puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
-    -marker_name eco]
-  close $out
-  file delete $check
-  exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $::work $name.log] 2>@1
-  if { ![file exists $check] } {
-    utl::error FLW 887 "the check $name wrote no report"
-  }
-  set in [open $check]
-  set text [read $in]
-  close $in
-  set blocks [regexp -all -inline {violation type: [^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
-  if { [llength $blocks] != [regexp -all {violation type:} $text] } {
-    utl::error FLW 888 "unparsed markers in $check"
-  }
-  set corners [dict create]
-  foreach item $blocks {
-    if { [string match "violation type: Corner Spacing*" $item] && [regexp {bbox = [^\n]*} $item box] } {
-      dict set corners $box $item
-    }
-  }
-  return $corners
-}
-set from_markers [file join $work corner_from.txt]
-if { ![file exists $from_markers] } {
-  set from [corner_markers [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]] corner_from]
-  set out [open $from_markers w]
-  puts $out [join [dict keys $from] \n]
-  close $out
-}
-set in [open $from_markers]
-set known [split [string trim [read $in]] \n]
-close $in
-set copy [file join $work routed.odb]
-write_db $copy
-set found [corner_markers $copy corner_check]
-file delete $copy
-set corners {}
-dict for {box item} $found {
-  if { $box ni $known } {
-    lappend corners $item
-  }
-}
-note "corner-spacing check: [llength $corners] new markers ([dict size $found] in all, [llength $known] in the base route)"
-if { [llength $corners] > 0 } {
-  fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
-}
 foreach name $touched {
   set net [$block findNet $name]
   if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] == "NULL" } {
@@ -222,33 +135,8 @@ foreach name $touched {
   }
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-# written before the extraction, which drops the wires' patches
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
-
-# the result on its own extraction, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $work 6_0_eco_after.spef]
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-foreach corner $::env(CORNERS) {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  note [format "after %s: setup %.1f ps, hold %.1f ps" $corner [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
-}
-note "after: slew violations [sta::max_slew_violation_count]"
+# the routed result, checked and finished by eco_check.tcl in a session of its own, so that the check's
+# router does not share this session's memory
 close $report
-
-# the constraints stay the base route's; 6_final.sdc is what a later round and the views read
-set sdc [file normalize [file join $::env(RESULTS_DIR) $::env(ECO_FROM) 6_final.sdc]]
-foreach name {6_1_fill.sdc 6_final.sdc} {
-  if { [file normalize [file join $::env(RESULTS_DIR) $name]] != $sdc } {
-    file copy -force $sdc [file join $::env(RESULTS_DIR) $name]
-  }
-}
+write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 exit

@@ -1,0 +1,61 @@
+# closure ECO, check session: the routed result of eco_route.tcl is checked for corner spacing, then filled,
+# extracted and written as the fill step's outputs for the stock final report
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+load_design 6_0_eco_routed.odb $::env(ECO_FROM)/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
+
+set from_markers [file join $work corner_from.txt]
+if { ![file exists $from_markers] } {
+  set from [corner_markers [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]] corner_from]
+  set out [open $from_markers w]
+  puts $out [join [dict keys $from] \n]
+  close $out
+}
+set in [open $from_markers]
+set known [split [string trim [read $in]] \n]
+close $in
+set found [corner_markers [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb] corner_check]
+set corners {}
+dict for {box item} $found {
+  if { $box ni $known } {
+    lappend corners $item
+  }
+}
+note "corner-spacing check: [llength $corners] new markers ([dict size $found] in all, [llength $known] in the base route)"
+if { [llength $corners] > 0 } {
+  fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+# written before the extraction, which drops the wires' patches
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+
+# the result on its own extraction, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $work 6_0_eco_after.spef]
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+foreach corner $::env(CORNERS) {
+  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  note [format "after %s: setup %.1f ps, hold %.1f ps" $corner [expr { $setup * 1e12 }] [expr { $hold * 1e12 }]]
+}
+note "after: slew violations [sta::max_slew_violation_count]"
+close $report
+
+# the constraints stay the base route's; 6_final.sdc is what a later round and the views read
+set sdc [file normalize [file join $::env(RESULTS_DIR) $::env(ECO_FROM) 6_final.sdc]]
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  if { [file normalize [file join $::env(RESULTS_DIR) $name]] != $sdc } {
+    file copy -force $sdc [file join $::env(RESULTS_DIR) $name]
+  }
+}
+exit
