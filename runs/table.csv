@@ -46,3 +46,9 @@ layout_5,voq_writer,ECO edit session after repair (own extraction; setup SS and 
 layout_5,voq_classifier,ECO route (third attempt; own extraction; setup SS and hold FF),11.6,,-25.1,,0,,,,layout_5.rst
 layout_5,voq_writer,ECO route (fourth and fifth attempts),,,,,1,,,,layout_5.rst
 layout_5,voq_classifier,sign-off slack/clocks/electrical on the ECO database (setup SS; hold FF),20.8,,-25.1,,,,,,layout_5.rst
+layout_6,voq_classifier,sign-off routing check on the ECO database of layout_5 (patches dropped),,,,,11379,,,,layout_6.rst
+layout_6,voq_classifier,sign-off routing check on the base route (layout_4),,,,,0,,,,layout_6.rst
+layout_6,voq_classifier,ECO round 1 with patches kept (own extraction; setup SS and hold FF),9.2,,-26.0,,0,,,,layout_6.rst
+layout_6,voq_classifier,sign-off routing check on ECO round 1 (corner spacing),,,,,377,,,,layout_6.rst
+layout_6,voq_classifier,ECO round 2 edit session after repair (own extraction; setup SS and hold FF),9.2,,12.0,,,,,,layout_6.rst
+layout_6,voq_slice,ECO route third attempt (router markers; fourth attempt unfinished),,,,,15,,,,layout_6.rst

@@ -42,7 +42,16 @@ sign-off's timing checks on it met setup (+20.8 ps at SS), brought lane 0's
 port register skew within the bar (121 to 60.2 ps) and the clock slew from
 335 to 82.4 ps at TT, and left 6 slew misses and hold at -25.1 ps at FF,
 so it needs a second round of hold repair; the top's stood at one marker on M3 at the
-classifier's edge, and the slice's was stopped. Nothing is signed off.
+classifier's edge, and the slice's was stopped. In `runs/layout_6.rst`
+sign-off's routing check on that classifier found 9,512 minimum-area and
+1,867 corner-spacing markers: the ECO sessions had extracted the database in
+place, which drops every wire patch, and the held wires carried none. With
+the patches kept, the classifier's first ECO round left 377 corner-spacing
+markers, which the router does not judge against held wiring; every route
+attempt is now checked afresh for them (`flow/scripts/eco_check.tcl`), and
+the ECO stage runs two rounds on the classifier. Those runs did not finish
+within the session (the slice's route stood at 15 markers in its third
+attempt). Nothing is signed off.
 
 ## Targets against results
 
@@ -116,23 +125,28 @@ Closed in the closure pass (built and checked, not yet signed off):
 
 Open (each row of `signoff/pending` gives its figure and cause):
 
-- The closure ECO stage's route (`flow/scripts/eco_route.tcl`). Holding
-  every unchanged net as fixed wiring left markers against that wiring, and
-  releasing the nets over new or moved cells and near markers brought each
-  attempt to 1,700 to 2,900 nets, whose first pass took 20 to 65 minutes
-  (the slice's used 25 GB and was stopped). A plain detailed route over the
-  kept wiring had left 357,000 markers, so routing the changed nets in place
-  is the open question. A failed attempt now leaves its routing for the
-  next, which reroutes only the nets at its markers. A further weakness of
-  routing against held wiring: in B1's rehearsal on the routed slice
-  (`runs/b1_eco_2.rst`) the router reported no marker, yet `check_drc` on
-  the result with the wiring restored found 12 corner-spacing violations
-  between new and held wires, so the route session needs that check before
-  its result can be trusted. Sign-off, B1's layouts and the hand-off now
-  read the `eco` variant, which no level has yet.
+- The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
+  `eco_check.tcl`, `runs/layout_6.rst`). It routes the changed nets with
+  every other net held as fixed wiring (its patches too), which takes
+  several attempts of 20 to 60 minutes on the partitions, each rerouting
+  the nets at the previous one's markers, and up to 27 GB on the slice.
+  The router judges no corner spacing against held wiring, so each attempt
+  that it ends with no marker is checked afresh with `drt::check_drc`, and
+  corner-spacing markers that the base route lacks send it back; that check
+  has not yet run on a finished attempt. The ECO databases of `layout_5`
+  had lost every wire patch (sign-off's routing check: 9,512 minimum-area
+  markers); the classifier's first round with patches kept left 377
+  corner-spacing markers and -26.0 ps of hold at FF on its own extraction,
+  and its second round and the slice's route were stopped unfinished at the
+  session's end. Sign-off, B1's layouts and the hand-off read the `eco`
+  variant: the classifier's holds that first round, the slice's and the
+  top's none yet.
 - The slice's die is 15,359 um2 in the clean rebuild against the goal of
-  15,300 um2 (pending row); the floorplan script's width is to be capped at
-  the goal.
+  15,300 um2 (pending row). The floorplan script now caps a partition's
+  width at its die area goal (100.764 x 151.776 um, 15,294 um2, 53.0% of
+  the core planned, which CI's floorplan check passes), so `make layout`
+  builds a slice within the goal; the routed slice predates the cap and has
+  to be laid out again.
 - Every level of the closure pass still has to go through sign-off in
   full; until then the pending rows keep the latest figures.
 - The partitions' routed databases of `layout_4` were built before the
@@ -142,7 +156,8 @@ Open (each row of `signoff/pending` gives its figure and cause):
   ECO databases.
 - The top's IR drop: the command places each hardened block's whole current
   at one node at the block's centre (`tool:` row); `make ir-split` stands
-  in. The partitions' own drops (1.54% and 1.08% in the second layouts)
+  in. The row has not been tried again with sign-off 1.6d, since no top of
+  the closure pass has a finished ECO database yet. The partitions' own drops (1.54% and 1.08% in the second layouts)
   wait for the closure pass's sign-off with the closer M5 straps; the
   classifier read 0.57% in its `layout_4` run.
 - B1: on A0's routed classifier of the clean rebuild, the classifier's ECO
@@ -154,7 +169,8 @@ Open (each row of `signoff/pending` gives its figure and cause):
   comparison and sign-off's `placement`, `structure`, `lvs` and `equiv`; it
   failed `routing` and `drc` on the corner spacing above and setup at SS by
   -43.1 ps, where two spares sit on the scan path from `scan_group_index[2]`
-  to `bit_pointer[3]`, so that patch needs spares off that path. Both levels
+  to `bit_pointer[3]`, so that patch needs spares off that path. B1's route session (`eco/b1_route.tcl`) now holds the
+  wires' patches too, but has no corner-spacing check of its own yet. Both levels
   wait for A0's ECO databases, after which the B1 configurations' `except`
   lists and `nets_rerouted` goals follow from those runs; B1's full
   sign-off, the top's B1 layout and the release are still to come.
