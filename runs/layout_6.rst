@@ -100,7 +100,7 @@ attempt's partial database; the slice on 8 threads, the classifier on 4.
      - -19.7 ps, +4.0 ps, 4; +5.0 ps, +12.0 ps, 0 (as in ``layout_5``)
      - 3,014 nets, 39 markers (1 h 23 min, up to 27 GB); 797 nets, 32
        (55 min); 658 nets, stopped by the memory guard, then again 15
-       (38 min); 496 nets, running at the session's end
+       (38 min); 496 nets, 86 markers at its seventh pass, stopped
      - not finished
 
 The slice's markers after its first attempt were end-of-line keep-outs,
@@ -129,11 +129,28 @@ it gives 100.764 x 151.776 um (15,294 um2, against 15,359 before) and plans
 (target 52 +/- 2) and pass, with the slice's ``--early`` sign-off. The
 classifier's outline is unchanged. The routed slice predates the cap.
 
+The check on a known bad input
+------------------------------
+
+``eco_check.tcl`` was run alone on a copy of the classifier's first-round
+database (the one with 377 corner-spacing markers in sign-off), as
+``6_0_eco_routed.odb`` of a scratch variant, on 6 threads. Its first run
+stopped because the scratch variant had no work folder (the edit session
+makes it in the flow; the shared script now makes it too). The second read
+both databases in 5 min 48 s and failed as it should, leaving the partial
+database, 380 marker boxes and 673 net names for a next attempt::
+
+  [INFO FLW-0882] corner-spacing check: 380 new markers (390 in all, 17 in the base route)
+  [ERROR FLW-0883] the ECO route left 380 corner-spacing markers
+
 What was not run
 ----------------
 
-- The corner-spacing check on a finished attempt: neither the slice's
-  route nor the classifier's second round reached it.
+- The corner-spacing check on a finished route attempt: neither the
+  slice's route nor the classifier's second round reached it. The slice's
+  fourth attempt (496 nets) stood at 86 markers at its seventh pass, more
+  than the third left, and was stopped at 17:40, so that the third
+  attempt's partial database (15 markers) stays the point to resume from.
 - Any sign-off run other than the routing checks above; the top's ECO; the
   partitions' views from ECO databases; flat timing; B1 on ECO databases;
   the top's IR drop with sign-off 1.6d.

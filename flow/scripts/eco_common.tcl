@@ -1,5 +1,6 @@
 # shared by the ECO stage's route and check sessions
 set work [file join $::env(OBJECTS_DIR) eco]
+file mkdir $work
 set partial [file join $::env(RESULTS_DIR) 6_0_eco_partial.odb]
 proc note { text } {
   puts $::report $text
