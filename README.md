@@ -132,8 +132,12 @@ Open (each row of `signoff/pending` gives its figure and cause):
   the nets at the previous one's markers, and up to 27 GB on the slice.
   The router judges no corner spacing against held wiring, so each attempt
   that it ends with no marker is checked afresh with `drt::check_drc`, and
-  corner-spacing markers that the base route lacks send it back; that check
-  has not yet run on a finished attempt. The ECO databases of `layout_5`
+  corner-spacing markers that the base route lacks send it back; run alone
+  on the classifier's first-round database it failed as it should (380 new
+  markers), but no route attempt has reached it yet. The attempts do not
+  yet converge reliably: the slice's ended at 39, 32 and 15 markers, and its
+  fourth stood at 86 when it was stopped, so routing the changed nets in
+  place, with their neighbours free to move, is the open question. The ECO databases of `layout_5`
   had lost every wire patch (sign-off's routing check: 9,512 minimum-area
   markers); the classifier's first round with patches kept left 377
   corner-spacing markers and -26.0 ps of hold at FF on its own extraction,
