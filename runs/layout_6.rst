@@ -143,6 +143,21 @@ database, 380 marker boxes and 673 net names for a next attempt::
   [INFO FLW-0882] corner-spacing check: 380 new markers (390 in all, 17 in the base route)
   [ERROR FLW-0883] the ECO route left 380 corner-spacing markers
 
+A trial: unchanged nets regular, without guides
+-----------------------------------------------
+
+To see whether the router would judge the unchanged nets' wires fully if
+they stayed regular nets, a scratch session (not part of the flow) took the
+classifier's second-round edit (360 changed nets), held the other nets only
+through global routing, so that only the changed nets got guides, turned
+them back into regular nets with their wires and no guides, and ran
+``detailed_route`` on 8 threads. The router took them without complaint,
+but its first pass over the whole die took 25 minutes and ended at 3,407
+markers, and its second stood at 2,942 at 60% after 12 more minutes, when
+the trial was stopped: no faster, and no closer, than routing against held
+wiring. What the markers were was not read, since the run wrote no report
+before it was stopped.
+
 What was not run
 ----------------
 
