@@ -99,8 +99,8 @@ ECO_CLOCK_SLEW_REG ?= $(if $(filter 1,$(ECO_ROUND)),$(ECO_CLOCK_SLEW),75)
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 12
-# a marker against held wiring stays whatever the passes, and the next attempt routes that net too
-ECO_ROUTE_ITERATIONS ?= 12
+# the router's passes an attempt; a later attempt continues from the last one's routing
+ECO_ROUTE_ITERATIONS ?= 40
 # Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
 # eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
 # one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
@@ -111,8 +111,9 @@ ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLO
 	ECO_CLOCK_SLEW_REG=$(ECO_CLOCK_SLEW_REG) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
-# The route session holds every other net as fixed wiring; a held net that blocks a new pin is named in the
-# markers and routed too in the next attempt
+# The route session gives the changed nets new guides and runs the router in its incremental mode over the
+# whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
+# routing to the next one
 ECO_OBJECTS = $(WORK_HOME)/objects/asap7/$(LEVEL)/eco/eco
 ECO_STEM = 6_0_eco$(if $(filter 1,$(ECO_ROUND)),,_round$(ECO_ROUND))
 eco:

@@ -8,7 +8,7 @@ proc note { text } {
   utl::info FLW 882 $text
 }
 
-# a failed attempt leaves its routing, the nets named in the markers and the markers' boxes for the next one
+# a failed attempt leaves its routing, the nets named in its markers and their boxes for the next one
 proc fail_attempt { text count what } {
   set out [open [file join $::work release.txt] w]
   foreach name [lsort -unique [lmap {- name} [regexp -all -inline {net:([^ \n]+)} $text] { set name }]] {
@@ -29,10 +29,10 @@ proc fail_attempt { text count what } {
   utl::error FLW 883 "the ECO route left $count $what"
 }
 
-# The router reads held wiring as special nets and judges no corner spacing against it: on the classifier
-# sign-off's routing check found 377 corner-spacing markers between new and held wires after a route with
-# none reported. The result is therefore checked afresh, every net a regular one again, in a session of its
-# own. A bare drt::check_drc also reports a few markers at its own tiles' edges (17 corner-spacing ones on
+# The router judges no corner spacing against special wiring, which earlier versions of the route session
+# held the unchanged nets as: on the classifier, sign-off's routing check found 377 corner-spacing markers
+# between new and held wires after a route with none reported. Each result is still checked afresh in a
+# session of its own. A bare drt::check_drc also reports a few markers at its own tiles' edges (17 corner-spacing ones on
 # the classifier's base route, which sign-off passes), so only markers that the base route lacks count (a
 # later round's starting database carries the earlier rounds' wires), and an attempt with any hands them to
 # the next one
