@@ -126,16 +126,25 @@ eco_edit:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=$(ECO_STEM) $(ECO_ARGS)"
 
+# ECO_RESUME=1 continues a stopped route from the newest of its partial database and the router's last
+# per-pass database
+ECO_PARTIAL = $(WORK_HOME)/results/asap7/$(LEVEL)/eco/6_0_eco_partial.odb
 eco_route:
-	rm -f $(ECO_OBJECTS)/release.txt $(ECO_OBJECTS)/markers.txt $(WORK_HOME)/results/asap7/$(LEVEL)/eco/6_0_eco_partial.odb
-	for attempt in 1 2 3 4 5 6; do \
+ifdef ECO_RESUME
+	last=$$(ls -t $(ECO_PARTIAL) $(ECO_OBJECTS)/drt_iter*.odb 2>/dev/null | head -n 1); \
+	  [ -n "$$last" ] || { echo "nothing to resume from"; exit 1; }; \
+	  [ "$$last" = $(ECO_PARTIAL) ] || cp $$last $(ECO_PARTIAL)
+else
+	rm -f $(ECO_OBJECTS)/release.txt $(ECO_OBJECTS)/markers.txt $(ECO_OBJECTS)/drt_iter*.odb $(ECO_PARTIAL)
+endif
+	for attempt in $(if $(ECO_RESUME),r1 r2 r3 r4 r5 r6,1 2 3 4 5 6); do \
 	  rm -f $(ECO_OBJECTS)/attempt_failed; \
 	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
 	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route_$$attempt $(ECO_ARGS)" \
 	    && $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
 	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_check_$$attempt $(ECO_ARGS)" \
 	    && break; \
-	  [ $$attempt -lt 6 ] && [ -f $(ECO_OBJECTS)/attempt_failed ] || exit 1; \
+	  [ $${attempt#r} -lt 6 ] && [ -f $(ECO_OBJECTS)/attempt_failed ] || exit 1; \
 	done
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET="do-6_report do-gds"
 

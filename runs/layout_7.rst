@@ -65,6 +65,10 @@ Attempts
      - see below
    * - slice, C
      - global route with held wires, pin access
+     - 1,019, 104
+     - DRT-1231 in pass 2, at the same pin
+   * - slice, D
+     - as C, with that pin's net routed afresh
      - see below
      - see below
 
@@ -92,5 +96,21 @@ Attempt B of the slice stopped in its third pass::
 The register and its net are unchanged (the same master and place in the
 base and the edited database, with one preferred access point stored).
 The router was run without pin access, on the access points stored in
-the database; why it found none for this pin was not traced. Pin access
-now runs in the route session; on the slice it took under a minute.
+the database. Attempt C, with pin access (under a minute on the slice),
+stopped in the same pass at the same pin, so that was not the cause. The
+router raises this error when none of a pin's access points lies in the
+worker's box; why it does so for this pin in this pass was not traced.
+The workaround that the sign-off command's closing notes give for this
+error in an ECO route, routing the net afresh, is now scripted: the route
+session catches the error, reads the pin from its log, adds the pin's net
+to ``afresh.txt`` in the work folder and fails the attempt, and every
+later attempt destroys those nets' wires before its global route. Attempt
+D of the slice started with ``g_bank[6].u_bank.lane_row[0]`` in that list
+(682 nets without wires).
+
+The router writes its database after every pass (``drt_iterN.odb`` in the
+work folder; 44 MB on the classifier after its first pass), and the
+session's database follows it, so that a failed attempt hands on the
+last finished pass and ``make -f flow/flow.mk LEVEL=L ECO_ROUND=N
+ECO_RESUME=1 eco_route`` continues a route stopped from outside from the
+newest of its partial database and those files.

@@ -52,3 +52,6 @@ layout_6,voq_classifier,ECO round 1 with patches kept (own extraction; setup SS 
 layout_6,voq_classifier,sign-off routing check on ECO round 1 (corner spacing),,,,,377,,,,layout_6.rst
 layout_6,voq_classifier,ECO round 2 edit session after repair (own extraction; setup SS and hold FF),9.2,,12.0,,,,,,layout_6.rst
 layout_6,voq_slice,ECO route third attempt (router markers; fourth attempt unfinished),,,,,15,,,,layout_6.rst
+layout_7,voq_slice,ECO route in incremental mode attempt A (router markers after pass 1; 337 nets left unrouted),,,,,41,,,,layout_7.rst
+layout_7,voq_slice,ECO route in incremental mode attempts B and C (router markers after pass 1; DRT-1231 in pass 2),,,,,104,,,,layout_7.rst
+layout_7,voq_classifier,ECO round 2 route in incremental mode attempt B (router markers after pass 2; stopped in pass 4),,,,,2466,,,,layout_7.rst

@@ -12,6 +12,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
 
+# nets at whose pins an earlier attempt's router stopped (below) are routed afresh; the edit session
+# clears the list
+set afresh [file join $work afresh.txt]
+if { [file exists $afresh] } {
+  set in [open $afresh]
+  foreach name [split [string trim [read $in]] \n] {
+    set wire [[$block findNet $name] getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  close $in
+}
+
 # Held as special wiring for the whole route in earlier versions, the unchanged nets hid corner spacing from
 # the router (377 markers on the classifier) and could not give way at a marker, so attempts stalled at a
 # few dozen. They are now held only through global routing, which thereby gives guides to the unrouted
@@ -37,17 +51,34 @@ if { [llength $unrouted] > 0 } {
   }
 }
 
-# Pin access runs again: a resized cell has lost its access points, and an unchanged net at one of its
-# pins stopped the slice's route in its third pass (DRT-1231 on g_bank[6].u_bank.e2_row[0]$_DFF_P_/D)
+# pin access runs again for the new and resized cells
 # The router writes its database after every pass (drt_iterN.odb in the work folder), since a pass takes
 # up to 40 minutes here: a route stopped midway resumes from the last one, copied to 6_0_eco_partial.odb
 set drc [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
 set here [pwd]
 cd $work
 set_debug_level DRT snapshot 1
-detailed_route -output_drc $drc -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+set status [catch { detailed_route -output_drc $drc -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 } message]
 cd $here
+
+# The router can stop on an unchanged net's pin that it finds no access point for (DRT-1231, twice on the
+# slice in its third pass, at g_bank[6].u_bank.e2_row[0]$_DFF_P_/D). The next attempt takes that net's
+# wires away and routes it afresh, from the database of the last finished pass, which the router has
+# written into the session's database too
+if { $status } {
+  set in [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
+  set text [read $in]
+  close $in
+  if { ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name] } {
+    error $message
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  set out [open $afresh a]
+  puts $out [$net getName]
+  close $out
+  fail_attempt "violation type: DRT-1231\n\tsrcs: net:[$net getName]" 1 "pin without access point"
+}
 set violations [detailed_route_num_drvs]
 note "detailed route violations: $violations"
 close $report

@@ -51,7 +51,11 @@ markers, which the router does not judge against held wiring; every route
 attempt is now checked afresh for them (`flow/scripts/eco_check.tcl`), and
 the ECO stage runs two rounds on the classifier. Those runs did not finish
 within the session (the slice's route stood at 15 markers in its third
-attempt). Nothing is signed off.
+attempt). In `runs/layout_7.rst` the route session keeps every net
+regular and runs the router in its incremental mode, in which an unchanged
+net can give way at a marker; its passes take 25 to 40 minutes on the
+partitions, and no route of it finished within the session. Nothing is
+signed off.
 
 ## Targets against results
 
@@ -126,25 +130,26 @@ Closed in the closure pass (built and checked, not yet signed off):
 Open (each row of `signoff/pending` gives its figure and cause):
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
-  `eco_check.tcl`, `runs/layout_6.rst`). It routes the changed nets with
-  every other net held as fixed wiring (its patches too), which takes
-  several attempts of 20 to 60 minutes on the partitions, each rerouting
-  the nets at the previous one's markers, and up to 27 GB on the slice.
-  The router judges no corner spacing against held wiring, so each attempt
-  that it ends with no marker is checked afresh with `drt::check_drc`, and
-  corner-spacing markers that the base route lacks send it back; run alone
-  on the classifier's first-round database it failed as it should (380 new
-  markers), but no route attempt has reached it yet. The attempts do not
-  yet converge reliably: the slice's ended at 39, 32 and 15 markers, and its
-  fourth stood at 86 when it was stopped, so routing the changed nets in
-  place, with their neighbours free to move, is the open question. The ECO databases of `layout_5`
-  had lost every wire patch (sign-off's routing check: 9,512 minimum-area
-  markers); the classifier's first round with patches kept left 377
-  corner-spacing markers and -26.0 ps of hold at FF on its own extraction,
-  and its second round and the slice's route were stopped unfinished at the
-  session's end. Sign-off, B1's layouts and the hand-off read the `eco`
-  variant: the classifier's holds that first round, the slice's and the
-  top's none yet.
+  `eco_check.tcl`; `runs/layout_6.rst`, `runs/layout_7.rst`). Routing the
+  changed nets with every other net held as fixed wiring did not converge
+  (the slice's attempts ended at 39, 32 and 15 markers) and hid corner
+  spacing from the router (377 markers in sign-off on the classifier's
+  first round). Since commit d9d4412 the route session holds the other
+  nets only through a global route, for the changed nets' guides, and runs
+  the detailed router in its incremental mode over the whole database, so
+  that every net stays regular and may give way at a marker. Its passes
+  take 25 to 40 minutes on the partitions: on the slice (681 nets) two
+  attempts read 1,019 and 104 markers after their first two passes and
+  then stopped in the third on a pin without access point (DRT-1231), at
+  an unchanged register, whose net the route session now routes afresh;
+  on the classifier's second round (360 nets) the markers fell from 3,523
+  to 2,466 in three passes, and to about 1,400 in the fourth. None of
+  these routes has finished; the corner-spacing check, sign-off,
+  B1's layouts and the hand-off still read the classifier's first round in
+  the `eco` variant and no ECO database of the slice or the top. The router
+  now writes its database after every pass, and `make -f flow/flow.mk
+  LEVEL=L ECO_ROUND=N ECO_RESUME=1 eco_route` continues a stopped route
+  from the last one.
 - The slice's die is 15,359 um2 in the clean rebuild against the goal of
   15,300 um2 (pending row). The floorplan script now caps a partition's
   width at its die area goal (100.764 x 151.776 um, 15,294 um2, 53.0% of
