@@ -62,15 +62,20 @@ Attempts
    * - classifier, B
      - global route with held wires
      - 3,523, 2,519, 2,466
-     - see below
+     - about 1,400 in pass 3; stopped to start C with a database after
+       each pass
    * - slice, C
      - global route with held wires, pin access
      - 1,019, 104
      - DRT-1231 in pass 2, at the same pin
+   * - classifier, C
+     - as B, pin access, a database after each pass
+     - 3,523, 2,519
+     - stopped in pass 2 at the session's end; ``drt_iter1.odb`` kept
    * - slice, D
      - as C, with that pin's net routed afresh
-     - see below
-     - see below
+     - 1,019
+     - stopped in pass 1 at the session's end; ``drt_iter0.odb`` kept
 
 Attempt A: ``global_route -start_incremental`` and ``-end_incremental``
 in the route session, with each changed net marked by disconnecting and
@@ -114,3 +119,19 @@ session's database follows it, so that a failed attempt hands on the
 last finished pass and ``make -f flow/flow.mk LEVEL=L ECO_ROUND=N
 ECO_RESUME=1 eco_route`` continues a route stopped from outside from the
 newest of its partial database and those files.
+
+What was not run
+----------------
+
+- No route attempt of this session finished, so neither the corner-spacing
+  check, nor the fill, extraction and final report, nor any sign-off run
+  was made on an ECO database of the slice or of the classifier's second
+  round. The passes take 25 to 40 minutes each on 6 and 8 threads, against
+  15 minutes for the classifier's first pass with held wiring; where the
+  time goes was not measured. The first three passes route only the
+  nets without wires; whether the later passes bring the classifier from
+  its 2,466 markers to none, and how long they take, is not yet known.
+- The attempts that stopped on DRT-1231 were not yet resumed through the
+  scripted workaround; attempt D took the net afresh from the start.
+- The top's ECO, the partitions' views from ECO databases, flat timing,
+  B1 on ECO databases and the top's IR drop with sign-off 1.6d.

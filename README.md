@@ -54,8 +54,10 @@ within the session (the slice's route stood at 15 markers in its third
 attempt). In `runs/layout_7.rst` the route session keeps every net
 regular and runs the router in its incremental mode, in which an unchanged
 net can give way at a marker; its passes take 25 to 40 minutes on the
-partitions, and no route of it finished within the session. Nothing is
-signed off.
+partitions, and no route of it finished within the session; the
+classifier's stopped after its second pass and the slice's after its
+first, each with the router's database of that pass kept in `build/` to
+resume from. Nothing is signed off.
 
 ## Targets against results
 
