@@ -53,6 +53,61 @@ foreach name $touched {
   }
 }
 
+# The router judges no corner spacing against held wiring (377 such markers in sign-off's routing check on
+# the classifier's first closure ECO round, with none reported by the router), so the routed database is
+# checked afresh in a session of its own, and only markers that A0's routed database lacks count. Their
+# boxes go to avoid.txt, so that the next attempt chooses its spares away from them
+proc corner_markers { db name } {
+  set check [file join $::work $name.rpt]
+  set script [file join $::work $name.tcl]
+  set die [$::block getDieArea]
+  set out [open $script w]
+  puts $out [list read_db $db]
+  puts $out [list set_thread_count $::env(NUM_CORES)]
+  puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
+    -marker_name b1]
+  close $out
+  file delete $check
+  exec $::env(OPENROAD_EXE) -no_init -exit $script > [file join $::work $name.log] 2>@1
+  if { ![file exists $check] } {
+    error "the check $name wrote no report"
+  }
+  set in [open $check]
+  set text [read $in]
+  close $in
+  set blocks [regexp -all -inline {violation type: [^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
+  if { [llength $blocks] != [regexp -all {violation type:} $text] } {
+    error "unparsed markers in $check"
+  }
+  set corners [dict create]
+  foreach item $blocks {
+    if { [string match "violation type: Corner Spacing*" $item] && [regexp {bbox = [^\n]*} $item box] } {
+      dict set corners $box $item
+    }
+  }
+  return $corners
+}
+set routed [file join $work 6_0_b1_routed.odb]
+write_db $routed
+set known [dict keys [corner_markers [file join $::env(ECO_BASE) 6_final.odb] corner_a0]]
+set found [corner_markers $routed corner_b1]
+set new {}
+dict for {box item} $found {
+  if { $box ni $known } {
+    lappend new $item
+  }
+}
+note "corner-spacing check: [llength $new] new markers ([dict size $found] in all, [llength $known] in A0's route)"
+if { [llength $new] > 0 } {
+  set out [open [file join $work avoid.txt] a]
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} \
+    [join $new \n]] {
+    puts $out [list $x0 $y0 $x1 $y1]
+  }
+  close $out
+  error "the B1 route left [llength $new] corner-spacing markers"
+}
+
 # the fill step's outputs, so that the stock final report and GDS steps follow
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $::env(ECO_BASE) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]

@@ -12,6 +12,26 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
 
+# The partitions' routed databases of layout_4 predate the flow's rule that gives only clock trunks and
+# branches the double-spacing rule (flow/scripts/post_cts.tcl), so their leaf nets still carry it. Wires
+# that earlier ECO sessions routed beside them at the default spacing count as Metal Spacing markers in the
+# router alone: the classifier's second round met 2,519 markers after a pass, 2,434 of them Metal Spacing on
+# M3 to M6, the layers of the rule, against 45 in a standalone drt::check_drc of the same database. Leaf nets
+# get the default rule here, as the flow now gives them
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getNonDefaultRule] == "NULL" } { continue }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]) } {
+      $net setNonDefaultRule NULL
+      incr cleared
+      break
+    }
+  }
+}
+note "clock leaf nets given the default rule: $cleared"
+
 # nets at whose pins an earlier attempt's router stopped (below) are routed afresh; the edit session
 # clears the list
 set afresh [file join $work afresh.txt]
@@ -52,14 +72,53 @@ if { [llength $unrouted] > 0 } {
 }
 
 # pin access runs again for the new and resized cells
-# The router writes its database after every pass (drt_iterN.odb in the work folder), since a pass takes
-# up to 40 minutes here: a route stopped midway resumes from the last one, copied to 6_0_eco_partial.odb
+# In its incremental mode the router's first three passes route only nets without wires, and each still
+# sweeps the whole die (33 to 35 minutes on the partitions), so a resumed route or one with few new nets
+# spends most of an hour on passes that change nothing: the classifier's resume read 2,519 markers after
+# its first and second pass alike, with the same wire length. The route is therefore run a step at a time
+# (-single_step_dr): one step in the incremental mode routes the nets without wires and finds the markers,
+# and then the router's own schedule of marker-driven passes follows (its rows 3 on, with the costs of
+# its strategy table, shape cost 8 and marker cost 32), leaving out the rows that rip up every net in
+# the worker's box, until no marker is left or ECO_ROUTE_ITERATIONS steps have run. A marker-driven step
+# visits only the boxes with markers. The router writes no database between steps, so a route stopped
+# from outside resumes from the previous attempt's database
 set drc [file join $::env(REPORTS_DIR) 6_0_eco_drc.rpt]
 set here [pwd]
 cd $work
-set_debug_level DRT snapshot 1
-set status [catch { detailed_route -output_drc $drc -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 } message]
+# size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode
+# (0 marker, 2 near marker) of the router's rows 3 to 64 that do not rip up every net
+set schedule {
+  {7 0 8 8 32 16 0.95 0} {7 -1 8 8 32 16 0.95 0} {7 -2 8 8 32 16 0.95 0} {7 -3 8 8 32 16 0.95 0}
+  {7 -4 8 8 32 16 0.95 0} {7 -5 8 8 32 16 0.95 0} {7 -6 8 8 32 16 0.95 0}
+  {7 0 8 16 32 24 0.95 0} {7 -1 8 16 32 24 0.95 0} {7 -2 8 16 32 24 0.95 0} {7 -3 8 16 32 24 0.95 0}
+  {7 -4 8 16 32 24 0.95 0} {7 -5 8 16 32 32 0.95 0} {7 -6 8 16 32 32 0.95 0}
+  {7 0 8 32 32 32 0.95 0} {7 -1 8 32 32 32 0.95 0} {7 -2 8 32 32 80 0.95 0} {7 -3 8 32 32 80 0.95 0}
+  {7 -4 8 32 32 80 0.95 0} {7 -5 8 8 32 80 0.95 2} {7 -6 8 32 32 80 0.95 0}
+  {7 0 8 64 64 80 0.95 0} {7 -1 8 64 64 80 0.95 0} {7 -2 8 64 64 80 0.95 0} {7 -3 8 64 64 80 0.95 0}
+  {7 -4 8 8 32 400 0.95 2} {7 -5 8 64 64 400 0.95 0} {7 -6 8 64 64 400 0.95 0}
+  {7 0 8 128 128 400 0.95 0} {7 -1 8 128 128 400 0.95 0} {7 -2 8 128 128 400 0.95 0}
+  {7 -3 8 8 32 400 0.95 2} {7 -4 8 128 128 400 0.95 0} {7 -5 8 128 128 400 0.95 0}
+  {7 -6 8 128 128 800 0.99 0}
+  {7 0 16 128 128 800 0.99 0} {7 -1 16 128 128 800 0.99 0} {7 -2 16 8 32 800 0.99 2}
+  {7 -3 16 128 128 800 0.99 0} {7 -4 16 128 128 800 0.99 0} {7 -5 16 128 128 800 0.99 0}
+  {7 -6 16 128 128 800 0.99 0}
+}
+set status [catch {
+  detailed_route -output_drc $drc -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] -verbose 1 \
+    -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  note "incremental step: [drt::detailed_route_num_drvs] markers"
+  set step 0
+  foreach row $schedule {
+    if { [drt::detailed_route_num_drvs] == 0 || $step >= $::env(ECO_ROUTE_ITERATIONS) } {
+      break
+    }
+    drt::step_dr {*}$row 0
+    incr step
+    note "step $step ([lindex $row 1], rip-up mode [lindex $row 7]): [drt::detailed_route_num_drvs] markers"
+  }
+  drt::step_end
+} message]
 cd $here
 
 # The router can stop on an unchanged net's pin that it finds no access point for (DRT-1231, twice on the

@@ -18,3 +18,17 @@ if { [info commands ::stock_global_route] == "" } {
     ::stock_global_route {*}$args
   }
 }
+
+# The clean rebuild's global route kept the slice's wiring low (M2 at 43% and M3 at 55% of their derated
+# tracks, M6 at 4%), and detailed routing then met 20,152 markers after its first pass, most of them
+# end-of-line keep-out on M2 and spacing on M3, and took 4 h 45 min. Fewer tracks on M2 and M3 for the
+# global route lift wires to M4 to M6, where the detailed router has room. Set here, not in the platform's
+# setting at the floorplan, so that the placer's routability model is left as it was
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+if { $::env(MAX_ROUTING_LAYER) == "M7" } {
+  set_global_routing_layer_adjustment M7 0.20
+}
