@@ -63,7 +63,8 @@ proc corner_markers { db name } {
   set die [$::block getDieArea]
   set out [open $script w]
   puts $out [list read_db $db]
-  puts $out [list set_thread_count $::env(NUM_CORES)]
+  # on 2 threads: a standalone check of the slice on 8 grew to 37.6 GB and was ended by the kernel
+  puts $out [list set_thread_count 2]
   puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
     -marker_name b1]
   close $out

@@ -101,6 +101,11 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 12
 # the router's passes an attempt; a later attempt continues from the last one's routing
 ECO_ROUTE_ITERATIONS ?= 40
+# threads of the standalone corner-spacing check, whose memory grows with them
+ECO_CHECK_THREADS ?= 2
+# the slice's standalone check of the whole die grew past 40 GB on 2 and on 8 threads (layout_8), so there
+# sign-off's routing check alone judges the ECO's corner spacing
+ECO_CORNER_CHECK ?= $(if $(filter voq_slice,$(LEVEL)),0,1)
 # Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
 # eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
 # one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
@@ -110,7 +115,7 @@ ECO_FROM = $(if $(filter 1,$(ECO_ROUND)),../base,../eco)
 ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	ECO_CLOCK_SLEW_REG=$(ECO_CLOCK_SLEW_REG) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CHECK_THREADS=$(ECO_CHECK_THREADS) ECO_CORNER_CHECK=$(ECO_CORNER_CHECK)
 # The route session gives the changed nets new guides and runs the router in its incremental mode over the
 # whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
 # routing to the next one

@@ -7,26 +7,33 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
 
-set from_markers [file join $work corner_from.txt]
-if { ![file exists $from_markers] } {
-  set from [corner_markers [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]] corner_from]
-  set out [open $from_markers w]
-  puts $out [join [dict keys $from] \n]
-  close $out
-}
-set in [open $from_markers]
-set known [split [string trim [read $in]] \n]
-close $in
-set found [corner_markers [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb] corner_check]
-set corners {}
-dict for {box item} $found {
-  if { $box ni $known } {
-    lappend corners $item
+# ECO_CORNER_CHECK=0 leaves the check out, for a level where it cannot run: on the slice, the standalone
+# drt::check_drc of the whole die grew past 40 GB on 2 threads as well as on 8 (layout_8). The report then
+# says so, and sign-off's routing check is the only judge of that database's corner spacing
+if { [info exists ::env(ECO_CORNER_CHECK)] && $::env(ECO_CORNER_CHECK) == 0 } {
+  note "corner-spacing check left out (ECO_CORNER_CHECK=0); sign-off's routing check judges this database"
+} else {
+  set from_markers [file join $work corner_from.txt]
+  if { ![file exists $from_markers] } {
+    set from [corner_markers [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]] corner_from]
+    set out [open $from_markers w]
+    puts $out [join [dict keys $from] \n]
+    close $out
   }
-}
-note "corner-spacing check: [llength $corners] new markers ([dict size $found] in all, [llength $known] in the base route)"
-if { [llength $corners] > 0 } {
-  fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
+  set in [open $from_markers]
+  set known [split [string trim [read $in]] \n]
+  close $in
+  set found [corner_markers [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb] corner_check]
+  set corners {}
+  dict for {box item} $found {
+    if { $box ni $known } {
+      lappend corners $item
+    }
+  }
+  note "corner-spacing check: [llength $corners] new markers ([dict size $found] in all, [llength $known] in the base route)"
+  if { [llength $corners] > 0 } {
+    fail_attempt [join $corners \n] [llength $corners] "corner-spacing markers"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

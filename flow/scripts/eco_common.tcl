@@ -42,7 +42,9 @@ proc corner_markers { db name } {
   set die [$::block getDieArea]
   set out [open $script w]
   puts $out [list read_db $db]
-  puts $out [list set_thread_count $::env(NUM_CORES)]
+  # A standalone check of the slice on 8 threads grew to 37.6 GB and was ended by the kernel (layout_8), so
+  # it runs on ECO_CHECK_THREADS
+  puts $out [list set_thread_count $::env(ECO_CHECK_THREADS)]
   puts $out [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check \
     -marker_name eco]
   close $out

@@ -46,6 +46,41 @@ if { [file exists $afresh] } {
   close $in
 }
 
+# The nets of the markers that the previous attempt's check found (release.txt, written by fail_attempt)
+# are routed afresh too: the router had reported none there, so giving it the same wiring again changes
+# nothing (the classifier's second round: 0 router markers, then 5 new corner-spacing markers in the check)
+set release [file join $work release.txt]
+if { $resume && [file exists $release] } {
+  set in [open $release]
+  set names [split [string trim [read $in]] \n]
+  close $in
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "nets of the previous attempt's markers routed afresh: [llength $names]"
+  file rename -force $release [file join $work release_done.txt]
+}
+
+# A net that the edit left with one pin or none (the classifier's third round: a clock buffer whose sinks
+# all went to new buffers) keeps its old guides, and the router then stops on its pin (DRT-0222), so
+# such nets lose their guides and wires
+set bare 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } { continue }
+  if { [llength [$net getGuides]] == 0 && [$net getWire] == "NULL" } { continue }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr bare
+}
+note "nets of one pin or none cleared of guides and wires: $bare"
+
 # Held as special wiring for the whole route in earlier versions, the unchanged nets hid corner spacing from
 # the router (377 markers on the classifier) and could not give way at a marker, so attempts stalled at a
 # few dozen. They are now held only through global routing, which thereby gives guides to the unrouted
@@ -129,7 +164,10 @@ if { $status } {
   set in [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]]
   set text [read $in]
   close $in
-  if { ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name] } {
+  # a pin that no guide reaches (DRT-0222: the classifier's third round, at a clock buffer's output whose
+  # net kept its wires) is handled alike
+  if { ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]
+       && ![regexp {DRT-0222\] Pin (\S+)/([^/\s]+) is not visited by any guide} $text -> inst_name pin_name] } {
     error $message
   }
   set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
