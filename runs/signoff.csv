@@ -1,38 +1,38 @@
 name,figure,value
-voq_classifier,bench_cycles,7376
-voq_classifier,bench_starts_per_cycle,3.9921
-voq_classifier,bench_steady_end_ns,7700
+voq_classifier,bench_cycles,7412
+voq_classifier,bench_starts_per_cycle,3.9938
+voq_classifier,bench_steady_end_ns,7735
 voq_classifier,bench_steady_start_ns,4693.8
-voq_classifier,cell_area_um2,3293.53
-voq_classifier,core_area_um2,17673.9
-voq_classifier,die_area_um2,17982
-voq_classifier,excepted_endpoints,4
+voq_classifier,cell_area_um2,3207.43
+voq_classifier,core_area_um2,11307.5
+voq_classifier,die_area_um2,11526.3
+voq_classifier,excepted_endpoints,2
 voq_classifier,exceptions,6
-voq_classifier,hold_slack_ns,-0.006272
+voq_classifier,hold_slack_ns,-0.011561
 voq_classifier,max_delays_ns,1.25
 voq_classifier,period_ns,1.25
-voq_classifier,power_mw,30.4942
-voq_classifier,setup_slack_ns,-0.040581
-voq_classifier,synth_cells,13656
-voq_classifier,timed_endpoints,23095
-voq_classifier,wire_length_um,420971
-voq_slice,bench_cycles,7376
-voq_slice,bench_starts_per_cycle,3.9921
-voq_slice,bench_steady_end_ns,7700
+voq_classifier,power_mw,28.3613
+voq_classifier,setup_slack_ns,0.015536
+voq_classifier,synth_cells,13648
+voq_classifier,timed_endpoints,23010
+voq_classifier,wire_length_um,250083
+voq_slice,bench_cycles,7412
+voq_slice,bench_starts_per_cycle,3.9938
+voq_slice,bench_steady_end_ns,7735
 voq_slice,bench_steady_start_ns,4693.8
-voq_slice,cell_area_um2,5546.64
-voq_slice,core_area_um2,14489.6
-voq_slice,die_area_um2,14728
-voq_slice,excepted_endpoints,8
+voq_slice,cell_area_um2,5606.78
+voq_slice,core_area_um2,15050.9
+voq_slice,die_area_um2,15293.6
+voq_slice,excepted_endpoints,3
 voq_slice,exceptions,6
-voq_slice,hold_slack_ns,-0.012844
+voq_slice,hold_slack_ns,0.011978
 voq_slice,max_delays_ns,1.25
 voq_slice,period_ns,1.25
-voq_slice,power_mw,61.7491
-voq_slice,setup_slack_ns,-0.013368
-voq_slice,synth_cells,35833
-voq_slice,timed_endpoints,22341
-voq_slice,wire_length_um,355854
+voq_slice,power_mw,62.166
+voq_slice,setup_slack_ns,0.013504
+voq_slice,synth_cells,36015
+voq_slice,timed_endpoints,22554
+voq_slice,wire_length_um,351178
 voq_writer,bench_cycles,7376
 voq_writer,bench_starts_per_cycle,3.9921
 voq_writer,bench_steady_end_ns,7700

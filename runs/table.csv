@@ -55,3 +55,8 @@ layout_6,voq_slice,ECO route third attempt (router markers; fourth attempt unfin
 layout_7,voq_slice,ECO route in incremental mode attempt A (router markers after pass 1; 337 nets left unrouted),,,,,41,,,,layout_7.rst
 layout_7,voq_slice,ECO route in incremental mode attempts B and C (router markers after pass 1; DRT-1231 in pass 2),,,,,104,,,,layout_7.rst
 layout_7,voq_classifier,ECO round 2 route in incremental mode attempt B (router markers after pass 2; stopped in pass 4),,,,,2466,,,,layout_7.rst
+layout_8,voq_slice,global route (new layout within the die goal; M2 and M3 adjustments; stage report at SS),23.0,0.0,25.7,0,,40094,5576.2,52.0,layout_8.rst
+layout_8,voq_slice,final (routed in 6 passes and 1 h 13 min; flow report at SS),3.4,0.0,25.3,,0,40094,5576.2,52.0,layout_8.rst
+layout_8,voq_slice,sign-off on the base route (4 slew misses; setup SS and hold FF),3.4,,4.7,,0,,,,layout_8.rst
+layout_8,voq_slice,ECO route in steps and sign-off (setup SS and hold FF),13.5,,12.0,,0,,,52.56,layout_8.rst
+layout_8,voq_classifier,ECO round 2 route in steps (4th attempt clean) and sign-off (setup SS and hold FF),15.5,,-11.6,,0,,,53.83,layout_8.rst

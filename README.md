@@ -11,7 +11,7 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 
 ![voq_writer after routing](runs/voq_writer_routed.png)
 
-**Status: closure pass in progress; not signed off.** The first two layout
+**Status: closure pass in progress. `voq_slice` is signed off (SIGNOFF PASS, `runs/layout_8.rst`); `voq_classifier` and the top `voq_writer` are not.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -53,33 +53,41 @@ the ECO stage runs two rounds on the classifier. Those runs did not finish
 within the session (the slice's route stood at 15 markers in its third
 attempt). In `runs/layout_7.rst` the route session keeps every net
 regular and runs the router in its incremental mode, in which an unchanged
-net can give way at a marker; its passes take 25 to 40 minutes on the
-partitions, and no route of it finished within the session; the
-classifier's stopped after its second pass and the slice's after its
-first, each with the router's database of that pass kept in `build/` to
-resume from. Nothing is signed off.
+net can give way at a marker; its passes took 25 to 40 minutes on the
+partitions. In `runs/layout_8.rst` (commit fd373a1 and the two after it)
+the slice was laid out again within its die-area goal, with global-route
+layer adjustments that lift wiring off M2 and M3: its detailed route took
+1 h 13 min in place of 4 h 45 min. Sign-off on that route failed only on
+four slew pins, and after its ECO stage (423 cells, 846 nets, routed a
+step at a time) its sign-off failed only on pending rows with nothing
+left under them; with those rows removed, `signoff run
+signoff/voq_slice.toml` gave SIGNOFF PASS (28 checks passed, 18 minutes on
+8 threads). The classifier's second ECO round
+routed with no marker once its clock leaf nets got the default rule, and
+its sign-off passed every check but hold at FF (-11.6 ps, 35 endpoints).
+The top has not yet been built on the new slice.
 
 ## Targets against results
 
-Figures are from the runs named in the fourth column, all recorded in `runs/`.
+Figures are from the runs named in the fourth column and in the column heads, all recorded in `runs/`.
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) |
-|---|---|---|---|---|
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) |
-| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) |
-| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route |
-| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 |
-| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement |
-| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | partitions at sign-off in the closure pass (`layout_8`: slice ECO on its new layout; classifier ECO round 2) |
+|---|---|---|---|---| --- |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +15.5 ps; top not yet built on the new slice |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier -11.6 ps at FF, 35 endpoints (open, third ECO round) |
+| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions |
+| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) |
+| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.0% in the flow's final report of its base route (layout metrics script not run); die 15,294 um2, within the goal (sign-off `goals`); classifier die 11,526 um2 |
+| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | not run |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.5% in the flow's final report of its base route; script not run |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | not run flat; slice port register skew 22.3 ps, clock slew 30.9 ps at TT; classifier 54.3 ps and 34.5 ps (sign-off `clocks`) |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.516%, 0.558%; top not run |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | not run |
+| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW |
 
 ## What is closed and what is open
 
@@ -104,6 +112,17 @@ Closed:
   the top), four-state simulation (`tests/four_state/`), flat timing with the
   flat insertion and skew check (`scripts/flat_timing.sh`), and layout
   metrics (`scripts/layout_metrics.py`), each seen to fail on a bad input.
+
+Signed off in the closure pass:
+
+- `voq_slice`: SIGNOFF PASS on its ECO database of `runs/layout_8.rst`
+  (setup +13.5 ps at SS, hold +12.0 ps at FF, clock slew 30.9 ps at TT,
+  port register skew 22.3 ps, IR drop 0.566%, die 15,294 um2), and the
+  layout metrics script's utilization (52.56%), threshold and spare checks
+  pass on it. `make layout` then `make -f flow/flow.mk LEVEL=voq_slice eco`
+  rebuild it; the database that sign-off read was built in a second
+  checkout of the same scripts, and its ECO route session predates the
+  one-pin guide clearing of commit 7afc6f8.
 
 Closed in the closure pass (built and checked, not yet signed off):
 
@@ -132,37 +151,31 @@ Closed in the closure pass (built and checked, not yet signed off):
 Open (each row of `signoff/pending` gives its figure and cause):
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
-  `eco_check.tcl`; `runs/layout_6.rst`, `runs/layout_7.rst`). Routing the
-  changed nets with every other net held as fixed wiring did not converge
-  (the slice's attempts ended at 39, 32 and 15 markers) and hid corner
-  spacing from the router (377 markers in sign-off on the classifier's
-  first round). Since commit d9d4412 the route session holds the other
-  nets only through a global route, for the changed nets' guides, and runs
-  the detailed router in its incremental mode over the whole database, so
-  that every net stays regular and may give way at a marker. Its passes
-  take 25 to 40 minutes on the partitions: on the slice (681 nets) two
-  attempts read 1,019 and 104 markers after their first two passes and
-  then stopped in the third on a pin without access point (DRT-1231), at
-  an unchanged register, whose net the route session now routes afresh;
-  on the classifier's second round (360 nets) the markers fell from 3,523
-  to 2,466 in three passes, and to about 1,400 in the fourth. None of
-  these routes has finished; the corner-spacing check, sign-off,
-  B1's layouts and the hand-off still read the classifier's first round in
-  the `eco` variant and no ECO database of the slice or the top. The router
-  now writes its database after every pass, and `make -f flow/flow.mk
-  LEVEL=L ECO_ROUND=N ECO_RESUME=1 eco_route` continues a stopped route
-  from the last one.
-- The slice's die is 15,359 um2 in the clean rebuild against the goal of
-  15,300 um2 (pending row). The floorplan script now caps a partition's
-  width at its die area goal (100.764 x 151.776 um, 15,294 um2, 53.0% of
-  the core planned, which CI's floorplan check passes), so `make layout`
-  builds a slice within the goal; the routed slice predates the cap and has
-  to be laid out again.
-- Every level of the closure pass still has to go through sign-off in
-  full; until then the pending rows keep the latest figures.
-- The partitions' routed databases of `layout_4` were built before the
-  flow gave only clock trunks and branches the double-spacing rule, so
-  `make layout` now builds them with that rule, not yet routed.
+  `eco_check.tcl`; `runs/layout_6.rst` to `runs/layout_8.rst`) now runs the
+  router a step at a time: one incremental step for the nets without wires,
+  then the router's own marker-driven rows. The slice's ECO routed in two
+  steps and the classifier's second round in four; a check that finds new
+  corner-spacing markers hands their nets to the next attempt. On the
+  slice, the standalone check of the whole die grew past 40 GB and was
+  ended (by the kernel on 8 threads, by hand on 2), so the slice's ECO
+  leaves that check out (`ECO_CORNER_CHECK=0`) and sign-off's routing check
+  alone judges its corner spacing (it passed).
+- The classifier's hold at FF: -11.6 ps in sign-off on its second ECO
+  round (35 endpoints), whose edit session had read +12.0 ps. A third round
+  (`ECO_ROUND=3`) repairs on that routing; its first route attempt stopped
+  on a clock buffer's pin that no guide reached (DRT-0222), which the route
+  session now handles as it does a pin without access point.
+- The slice was laid out again in `layout_8` (its die is within the goal)
+  and its ECO database went through sign-off there; the top (`layout_5`)
+  was built around the slice's earlier outline (101.196 um wide, now
+  100.764 um), so it has to be laid out again on the new slice's views
+  before its ECO and sign-off.
+- The top has still to go through sign-off in full; until then its pending
+  rows keep the latest figures.
+- The classifier's routed database of `layout_4` was built before the flow
+  gave only clock trunks and branches the double-spacing rule; its ECO
+  gives the leaf nets the default rule. A new layout of the classifier with
+  the flow of `layout_8` was not run.
 - Flat timing and the flat insertion and skew check wait for the routed
   ECO databases.
 - The top's IR drop: the command places each hardened block's whole current
