@@ -304,3 +304,46 @@ and the corner-check switch of ``7afc6f8`` copied in (``ECO_CORNER_CHECK=0``
 given on the command line), and its build folder was then moved into this
 checkout's ``build/``. The one-pin guide clearing of ``7afc6f8`` came after
 the slice's route.
+
+The classifier's third ECO round
+--------------------------------
+
+``make -f flow/flow.mk LEVEL=voq_classifier ECO_ROUND=3 eco_edit
+eco_route`` from the second round's database (kept in ``build/`` as
+``results/.../eco_round2``): the edit session read hold +12.1 ps at FF and
+setup +269.7 ps at FF after its repair, with 132 cells placed or resized
+and 264 nets to route. The route attempts:
+
+- the first stopped in the router's set-up::
+
+    [ERROR DRT-0222] Pin clkbuf_2_1_0_g_lane\[0\].u_lane.east_clk/Y is not visited by any guide
+
+  The edit had moved every sink of that clock buffer to new buffers, so
+  its net kept only the driver and the base route's guides. The route
+  session now clears the guides and wires of every net with one pin or
+  none (commit ``7afc6f8``; one net here);
+- a second stopped on the same pin, with a Tcl error in the handler that
+  the session's script had been edited under;
+- the resumed third read 474 markers after its incremental step and 297
+  at 80% of its first marker-driven step (13 minutes), and was stopped by
+  hand at the session's end, before any check or sign-off. Its router
+  keeps no database between steps, so the next attempt starts again from
+  the partial database of the first attempt.
+
+The classifier's figures above are the second round's; its third round
+has to be run again.
+
+What was not run
+----------------
+
+- The top: it was built around the slice's earlier outline (``layout_5``),
+  so it has to be laid out again on the new slice's views (written in this
+  session, one corner a session: mean clock insertion 240.2 ps at SS),
+  then its ECO and sign-off; flat timing and the flat insertion and skew
+  check wait for it, as do the top's IR-drop row and the IR split's sum.
+- The scan shift and four-state scripts on the new slice.
+- A new layout of the classifier with this record's global-route
+  adjustments.
+- B1 on the final A0 databases; B1's corner-spacing check
+  (``eco/b1_route.tcl``) is written but has not run, so it has not yet
+  been seen to fail on a bad input.

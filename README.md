@@ -163,8 +163,13 @@ Open (each row of `signoff/pending` gives its figure and cause):
 - The classifier's hold at FF: -11.6 ps in sign-off on its second ECO
   round (35 endpoints), whose edit session had read +12.0 ps. A third round
   (`ECO_ROUND=3`) repairs on that routing; its first route attempt stopped
-  on a clock buffer's pin that no guide reached (DRT-0222), which the route
-  session now handles as it does a pin without access point.
+  on a clock buffer's pin that no guide reached (DRT-0222: the edit had
+  left that net with its driver alone), and the route session now clears
+  such nets; the resumed attempt stood at 297 markers in its first
+  marker-driven step when it was stopped at the session's end, so the
+  third round has to be run again.
+- B1's route now checks for new corner-spacing markers
+  (`eco/b1_route.tcl`); that check has not run yet.
 - The slice was laid out again in `layout_8` (its die is within the goal)
   and its ECO database went through sign-off there; the top (`layout_5`)
   was built around the slice's earlier outline (101.196 um wide, now
