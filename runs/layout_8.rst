@@ -322,8 +322,10 @@ and 264 nets to route. The route attempts:
   its net kept only the driver and the base route's guides. The route
   session now clears the guides and wires of every net with one pin or
   none (commit ``7afc6f8``; one net here);
-- a second stopped on the same pin, with a Tcl error in the handler that
-  the session's script had been edited under;
+- a second stopped on the same pin and then on ``STA-0341 incomplete
+  command at end of file`` in its error handler; the script had been
+  edited while that attempt ran, which is the likely cause (not traced
+  further);
 - the resumed third read 474 markers after its incremental step and 297
   at 80% of its first marker-driven step (13 minutes), and was stopped by
   hand at the session's end, before any check or sign-off. Its router
