@@ -18,17 +18,19 @@ done
 "${flow[@]}" RTL_DIR="$rtl" synth
 
 # the spare patch on A0's routed database, then its routing, written as the b1 variant's fill step. A route
-# that fails next to a spare leaves the spot in avoid.txt, and the patch is chosen again without it
+# that fails next to a spare leaves the spot in avoid.txt, and the patch is chosen again without it. A new
+# corner-spacing marker against a held net leaves that net in free.txt, routed as regular wiring next time
 avoid=$work/objects/asap7/$level/b1/eco/avoid.txt
-rm -f "$avoid"
-for attempt in 1 2 3; do
+free=$work/objects/asap7/$level/b1/eco/free.txt
+rm -f "$avoid" "$free"
+for attempt in 1 2 3 4; do
   "${flow[@]}" orfs ORFS_TARGET=run ORFS_ARGS="RUN_SCRIPT=$PWD/eco/${level}_b1.tcl RUN_LOG_NAME_STEM=6_0_eco \
     ECO_BASE=$base ECO_NETLIST=$results/1_2_yosys.v"
   if "${flow[@]}" orfs ORFS_TARGET=run ORFS_ARGS="RUN_SCRIPT=$PWD/eco/b1_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
     ECO_BASE=$base"; then
     break
   fi
-  [ -s "$avoid" ] && [ $attempt -lt 3 ] || { echo "B1 routing of $level failed"; exit 1; }
+  { [ -s "$avoid" ] || [ -s "$free" ]; } && [ $attempt -lt 4 ] || { echo "B1 routing of $level failed"; exit 1; }
 done
 
 # the stock final report and GDS on it

@@ -329,55 +329,58 @@ proc eco::wire_patches { block def } {
 
 # every other net's wires (with its patches, when given) become fixed special wiring for the router
 proc eco::hold_wires { block touched { patches {} } } {
+  set skip [dict create]
+  foreach name $touched {
+    dict set skip $name 1
+  }
   set held {}
-  set tech [[$block getDb] getTech]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $skip [$net getName]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    lappend held [eco::hold_net $net [expr { [dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {} }]]
+  }
+  return $held
+}
+
+proc eco::hold_net { net patches } {
+  set tech [[[$net getBlock] getDb] getTech]
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getName] in $touched } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire == "NULL" } {
-      continue
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    $iterator begin $wire
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $item] } {
-        set shape [odb::dbWirePathShape_shape_get $item]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via == "NULL" } {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $item] } {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
         }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
-    if { [dict exists $patches [$net getName]] } {
-      foreach patch [dict get $patches [$net getName]] {
-        lassign $patch layer x0 y0 x1 y1
-        odb::dbSBox_create $special [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
-      }
-    }
-    # the router reads every net's guides and stops on those of a special net, so they are set aside too
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    lappend held [list $net $wire $guides]
   }
-  return $held
+  foreach patch $patches {
+    lassign $patch layer x0 y0 x1 y1
+    odb::dbSBox_create $special [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+  }
+  # the router reads every net's guides and stops on those of a special net, so they are set aside too
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  return [list $net $wire $guides]
 }
 
 proc eco::release_wires { held } {

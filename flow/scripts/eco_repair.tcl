@@ -196,15 +196,34 @@ if { [info exists ::env(ECO_DRY)] && $::env(ECO_DRY) } {
   exit
 }
 
-# the new clock nets have no wires yet, so their load is estimated until the route; the rest keeps its
-# extracted parasitics
+# buffers that the base flow's legalization carried far off their wire (flow/scripts/detour.tcl) go back
+# beside it, on the top only (DETOUR_LIMIT_UM), and their nets lose the old wires
+set replaced {}
+if { [info exists ::env(DETOUR_LIMIT_UM)] } {
+  source $::env(PROJECT_DIR)/flow/scripts/detour.tcl
+  set replaced [detour::replace $block $::env(DETOUR_LIMIT_UM)]
+  foreach name $replaced {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  note "buffers moved back beside their wires: [llength $replaced]"
+}
+
+# the new clock nets and the moved buffers' nets have no wires yet, so their load is estimated until the
+# route; the rest keeps its extracted parasitics
 estimate_parasitics -placement
 extract 6_0_eco_clock
 summary clock
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -allow_setup_violations
+# hold repair may not cost setup: with -allow_setup_violations, the classifier's third round put a 124 ps
+# delay cell (at SS) on ig_valid[0] for a few ps of hold margin at FF, and setup at SS fell to -99.9 ps
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 summary repaired
 
 # only new and resized cells move in legalization
@@ -212,13 +231,27 @@ remove_fillers
 set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] != [[$inst getMaster] getName] } {
+  if { ![dict exists $before_insts $name] || [lindex [dict get $before_insts $name] 0] != [[$inst getMaster] getName]
+       || $name in $replaced } {
     lappend moving $name
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+# the repair's own buffers over a partition meet the same legalization
+if { [info exists ::env(DETOUR_LIMIT_UM)] } {
+  set again [detour::replace $block $::env(DETOUR_LIMIT_UM)]
+  if { [llength $again] > 0 } {
+    detailed_placement
+    foreach name $again {
+      if { $name ni $moving } {
+        lappend moving $name
+      }
+    }
+  }
+  note "buffers moved back beside their wires after legalization: [llength $again]"
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before_insts $name] } {

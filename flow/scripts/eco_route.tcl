@@ -50,17 +50,26 @@ if { [file exists $afresh] } {
 # are routed afresh too: the router had reported none there, so giving it the same wiring again changes
 # nothing (the classifier's second round: 0 router markers, then 5 new corner-spacing markers in the check)
 set release [file join $work release.txt]
+set clocks_free [dict create]
 if { $resume && [file exists $release] } {
   set in [open $release]
   set names [split [string trim [read $in]] \n]
   close $in
   foreach name $names {
     set net [$block findNet $name]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
     }
+    # a clock net keeps its wires and is left out of the hold below, so that the router judges its corner
+    # spacing and may mend it at the marker, while the signal net of the marker gives way
+    if { [$net getSigType] == "CLOCK" } {
+      dict set clocks_free $name 1
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
   }
-  note "nets of the previous attempt's markers routed afresh: [llength $names]"
+  note "nets of the previous attempt's markers routed afresh: [expr { [llength $names] - [dict size $clocks_free] }],\
+ clock nets among them kept: [dict size $clocks_free]"
   file rename -force $release [file join $work release_done.txt]
 }
 
@@ -106,7 +115,25 @@ if { [llength $unrouted] > 0 } {
   }
 }
 
-# pin access runs again for the new and resized cells
+# The marker-driven steps ripped up clock trunks beside the new cells and routed them again through M2
+# and M3: on the classifier's second round, 16 clock nets got at least half as many M2 and M3 segments
+# again (the root net clk 9 to 87), and a capture branch of lane 1 came 40 ps later at FF, which turned
+# the edit session's +12.0 ps of hold into -11.6 ps at sign-off. Clock nets that keep their wires are
+# therefore held as fixed special wiring through the detailed route and get them back afterwards, so
+# that the clock tree stays as the edit session timed it. The router judges no corner spacing against
+# special wiring, so the check session looks for it, and a clock net of its markers is left free in the
+# next attempt (above). The route takes the access points that the edit session
+# found (-no_pin_access): with its own, the router stopped as it wrote them back, on the held nets' pins
+# (DRT-0300)
+set held_clocks {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getSigType] == "CLOCK" && [$net getWire] != "NULL"
+       && ![dict exists $clocks_free [$net getName]] } {
+    lappend held_clocks [eco::hold_net $net {}]
+  }
+}
+note "clock nets held as built: [llength $held_clocks]"
+
 # In its incremental mode the router's first three passes route only nets without wires, and each still
 # sweeps the whole die (33 to 35 minutes on the partitions), so a resumed route or one with few new nets
 # spends most of an hour on passes that change nothing: the classifier's resume read 2,519 markers after
@@ -140,7 +167,7 @@ set schedule {
 }
 set status [catch {
   detailed_route -output_drc $drc -output_maze [file join $::env(RESULTS_DIR) eco_maze.log] -verbose 1 \
-    -single_step_dr
+    -single_step_dr -no_pin_access
   drt::step_dr 7 0 3 8 0 8 0.95 3 1
   note "incremental step: [drt::detailed_route_num_drvs] markers"
   set step 0
@@ -152,9 +179,12 @@ set status [catch {
     incr step
     note "step $step ([lindex $row 1], rip-up mode [lindex $row 7]): [drt::detailed_route_num_drvs] markers"
   }
+  set violations [drt::detailed_route_num_drvs]
   drt::step_end
 } message]
 cd $here
+
+eco::release_wires $held_clocks
 
 # The router can stop on an unchanged net's pin that it finds no access point for (DRT-1231, twice on the
 # slice in its third pass, at g_bank[6].u_bank.e2_row[0]$_DFF_P_/D). The next attempt takes that net's
@@ -176,7 +206,6 @@ if { $status } {
   close $out
   fail_attempt "violation type: DRT-1231\n\tsrcs: net:[$net getName]" 1 "pin without access point"
 }
-set violations [detailed_route_num_drvs]
 note "detailed route violations: $violations"
 close $report
 write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]

@@ -4,6 +4,13 @@ if { [info commands ::stock_detailed_placement] == "" } {
   rename ::detailed_placement ::stock_detailed_placement
   proc ::detailed_placement { args } {
     ::stock_detailed_placement -max_displacement {80 80} {*}$args
+    # on the top, buffers carried far off their wire go back beside it (flow/scripts/detour.tcl)
+    if { [info exists ::env(DETOUR_LIMIT_UM)] } {
+      source $::env(PROJECT_DIR)/flow/scripts/detour.tcl
+      if { [llength [detour::replace [ord::get_db_block] $::env(DETOUR_LIMIT_UM)]] > 0 } {
+        ::stock_detailed_placement -max_displacement {80 80} {*}$args
+      }
+    }
   }
 }
 

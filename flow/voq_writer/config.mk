@@ -23,6 +23,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# buffers that legalization carries more than this far off their wire are moved back beside it
+# (flow/scripts/detour.tcl), at global route and in the ECO
+export DETOUR_LIMIT_UM = 40
 
 # clock tree
 export CLOCK_PLAN_TCL = $(FLOW_SCRIPTS)/clock_plan.tcl
