@@ -109,7 +109,7 @@ ECO_CORNER_CHECK ?= $(if $(filter voq_slice,$(LEVEL)),0,1)
 # Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
 # eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
 # one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
-ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),4,1)
+ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),5,1)
 ECO_ROUND ?= 1
 ECO_FROM = $(if $(filter 1,$(ECO_ROUND)),../base,../eco)
 ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \

@@ -60,3 +60,11 @@ layout_8,voq_slice,final (routed in 6 passes and 1 h 13 min; flow report at SS),
 layout_8,voq_slice,sign-off on the base route (4 slew misses; setup SS and hold FF),3.4,,4.7,,0,,,,layout_8.rst
 layout_8,voq_slice,ECO route in steps and sign-off (setup SS and hold FF),13.5,,12.0,,0,,,52.56,layout_8.rst
 layout_8,voq_classifier,ECO round 2 route in steps (4th attempt clean) and sign-off (setup SS and hold FF),15.5,,-11.6,,0,,,53.83,layout_8.rst
+layout_9,voq_classifier,ECO round 3 route with clock nets held (third attempt; own extraction; setup SS and hold FF),-99.9,,10.6,,0,,,,layout_9.rst
+layout_9,voq_classifier,ECO round 4 route and sign-off (setup SS and hold FF),17.6,,-2.6,,0,13121,,53.3,layout_9.rst
+layout_9,voq_classifier,ECO round 5 route (resumed attempt; own extraction; setup SS and hold FF),16.6,,11.7,,0,,,,layout_9.rst
+layout_9,voq_writer,final (routed on the new slice's views; flow report at SS),-93.9,-475.6,-7.3,0,2,,2363.8,,layout_9.rst
+layout_9,voq_writer,ECO edit session after repair with buffers moved back (own extraction; setup SS and hold FF),10.1,,12.0,,,,,,layout_9.rst
+layout_9,voq_writer,ECO route attempt 3 and partial sign-off (setup SS and hold FF),-33.7,,4.7,,7,,,,layout_9.rst
+layout_9,flat,flat timing on the top's ECO attempt 3 (setup SS func and hold FF),-33.8,-81.0,4.7,,,,,,layout_9.rst
+layout_9,voq_slice,B1 patch route (four attempts; router markers of the last),,,,,4,,,,layout_9.rst

@@ -2,8 +2,9 @@
 # extracted and written as the fill step's outputs for the stock final report
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
-load_design 6_0_eco_routed.odb $::env(ECO_FROM)/6_final.sdc
-set_propagated_clock [all_clocks]
+# constraints are read once the extraction is loaded, as in the edit session (eco_repair.tcl)
+close [open [file join $::env(RESULTS_DIR) 6_0_eco_none.sdc] w]
+load_design 6_0_eco_routed.odb 6_0_eco_none.sdc
 set block [ord::get_db_block]
 set report [open [file join $::env(REPORTS_DIR) 6_0_eco.rpt] a]
 
@@ -50,6 +51,9 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
   set hold [sta::worst_slack_scene [sta::find_scene $corner] min]

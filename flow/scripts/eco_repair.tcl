@@ -2,8 +2,13 @@
 # extracted parasitics, only new and resized cells legalized, and the wires of every changed net removed.
 # eco_route.tcl routes those nets alone
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_FROM)/6_final.odb $::env(ECO_FROM)/6_final.sdc
-set_propagated_clock [all_clocks]
+# The base flow's written SDC fixes the port budgets' reference register as the flow chose it before
+# routing (u_registers.data_high[27] on the classifier), while sign-off chooses it on the extracted
+# database at each corner (g_lane[3].u_lane.mid_data[112] at FF): the classifier's fourth round repaired
+# input hold to +12.1 ps against the first and sign-off read -2.6 ps against the second. The session
+# therefore starts without constraints and reads the level's own SDC once the extraction is loaded
+close [open [file join $::env(RESULTS_DIR) 6_0_eco_none.sdc] w]
+load_design $::env(ECO_FROM)/6_final.odb 6_0_eco_none.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -63,6 +68,9 @@ proc signature { net } {
 }
 
 extract 6_0_eco_before
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 summary before
 
 set before_nets [dict create]
@@ -219,8 +227,26 @@ estimate_parasitics -placement
 extract 6_0_eco_clock
 summary clock
 
+# An earlier round's hold buffer on a path that now misses setup is taken out, and the hold repair below
+# may put a smaller one there (the classifier's third round had left hold7350, 124 ps at SS, on
+# ig_valid[0] at -99.9 ps). The setup repair then leaves buffers in place: its buffer removal crashed in
+# the global router's pin lookup on the classifier's fourth round (a segmentation fault in
+# grt::GlobalRouter::getPinGridPositions, from rsz::UnbufferMove)
+set undone {}
+foreach pin [get_pins -quiet hold*/Y] {
+  set slack [get_property $pin slack_max]
+  if { $slack != "INF" && $slack < 0 } {
+    lappend undone [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+if { [llength $undone] > 0 } {
+  remove_buffers {*}$undone
+}
+note "hold buffers on paths that miss setup, removed: [llength $undone] [lrange $undone 0 9]"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
+  {*}[expr { $::env(ECO_ROUND) == 1 ? {} : {-skip_buffer_removal} }]
 # hold repair may not cost setup: with -allow_setup_violations, the classifier's third round put a 124 ps
 # delay cell (at SS) on ig_valid[0] for a few ps of hold margin at FF, and setup at SS fell to -99.9 ps
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0

@@ -9,9 +9,9 @@ register-file banks, and requests service for the queues from the fabric
 scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 `voq_classifier` and the top `voq_writer`.
 
-![voq_writer after routing](runs/voq_writer_routed.png)
+![voq_writer, the ECO route of layout_9 (third attempt)](runs/voq_writer_layout_9_eco.png)
 
-**Status: closure pass in progress. `voq_slice` is signed off (SIGNOFF PASS, `runs/layout_8.rst`); `voq_classifier` and the top `voq_writer` are not.** The first two layout
+**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS); the top `voq_writer` is not.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -65,7 +65,14 @@ signoff/voq_slice.toml` gave SIGNOFF PASS (28 checks passed, 18 minutes on
 8 threads). The classifier's second ECO round
 routed with no marker once its clock leaf nets got the default rule, and
 its sign-off passed every check but hold at FF (-11.6 ps, 35 endpoints).
-The top has not yet been built on the new slice.
+In `runs/layout_9.rst` (commit cef0560 and the ones after it) the top was
+laid out again on the new slice. Its ECO, with buffers that legalization
+had carried off their wires moved back, went from -93.9 to -33.7 ps of
+setup at SS and met hold at every corner; it was not finished or signed
+off. The classifier's hold shift was traced to clock nets that the ECO
+route had rerouted, and to port budgets taken against a stale reference
+register; its fifth ECO round gave SIGNOFF PASS (28 checks, 14 minutes on 8
+threads).
 
 ## Targets against results
 
@@ -73,21 +80,21 @@ Figures are from the runs named in the fourth column and in the column heads, al
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | partitions at sign-off in the closure pass (`layout_8`: slice ECO on its new layout; classifier ECO round 2) |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 and the top's partial run (ECO route attempt 3) of `layout_9` |
 |---|---|---|---|---| --- |
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +15.5 ps; top not yet built on the new slice |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier -11.6 ps at FF, 35 endpoints (open, third ECO round) |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps; top -33.7 ps (1 endpoint, partial run); flat -33.8 ps |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +4.7 ps at FF (partial run); flat +4.7 ps at FF, both modes |
 | starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions |
 | cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) |
-| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.0% in the flow's final report of its base route (layout metrics script not run); die 15,294 um2, within the goal (sign-off `goals`); classifier die 11,526 um2 |
+| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) |
 | top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | not run |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.5% in the flow's final report of its base route; script not run |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | not run flat; slice port register skew 22.3 ps, clock slew 30.9 ps at TT; classifier 54.3 ps and 34.5 ps (sign-off `clocks`) |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.516%, 0.558%; top not run |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | not run |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98% (layout metrics script); top not run |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 423.2 to 560.9 ps, skew 137.7 ps (`runs/layout_9.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 40.4 and 137.1 ps (partial run) |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row) |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, no square missing a kind in any Vt (layout metrics script); top not run |
 | coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.4 mW (partial run) |
 
 ## What is closed and what is open
 
@@ -115,6 +122,13 @@ Closed:
 
 Signed off in the closure pass:
 
+- `voq_classifier`: SIGNOFF PASS on its fifth ECO round of
+  `runs/layout_9.rst` (setup +17.6 ps at SS, hold +10.5 ps at FF, clock
+  slew 34.5 ps at TT, port register skew 38.2 ps, IR drop 0.559%, die
+  11,526 um2, 28.4 mW), figures in `runs/signoff.csv`; the layout metrics
+  script's utilization (54.29%), threshold and spare checks pass on it,
+  and its scan chains flush (4,940 flops). `make -f flow/flow.mk
+  LEVEL=voq_classifier eco` runs the rounds again.
 - `voq_slice`: SIGNOFF PASS on its ECO database of `runs/layout_8.rst`
   (setup +13.5 ps at SS, hold +12.0 ps at FF, clock slew 30.9 ps at TT,
   port register skew 22.3 ps, IR drop 0.566%, die 15,294 um2), and the
@@ -151,61 +165,65 @@ Closed in the closure pass (built and checked, not yet signed off):
 Open (each row of `signoff/pending` gives its figure and cause):
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
-  `eco_check.tcl`; `runs/layout_6.rst` to `runs/layout_8.rst`) now runs the
-  router a step at a time: one incremental step for the nets without wires,
-  then the router's own marker-driven rows. The slice's ECO routed in two
-  steps and the classifier's second round in four; a check that finds new
-  corner-spacing markers hands their nets to the next attempt. On the
-  slice, the standalone check of the whole die grew past 40 GB and was
-  ended (by the kernel on 8 threads, by hand on 2), so the slice's ECO
-  leaves that check out (`ECO_CORNER_CHECK=0`) and sign-off's routing check
-  alone judges its corner spacing (it passed).
-- The classifier's hold at FF: -11.6 ps in sign-off on its second ECO
-  round (35 endpoints), whose edit session had read +12.0 ps. A third round
-  (`ECO_ROUND=3`) repairs on that routing; its first route attempt stopped
-  on a clock buffer's pin that no guide reached (DRT-0222: the edit had
-  left that net with its driver alone), and the route session now clears
-  such nets; the resumed attempt stood at 297 markers in its first
-  marker-driven step when it was stopped at the session's end, so the
-  third round has to be run again.
-- B1's route now checks for new corner-spacing markers
-  (`eco/b1_route.tcl`); that check has not run yet.
-- The slice was laid out again in `layout_8` (its die is within the goal)
-  and its ECO database went through sign-off there; the top (`layout_5`)
-  was built around the slice's earlier outline (101.196 um wide, now
-  100.764 um), so it has to be laid out again on the new slice's views
-  before its ECO and sign-off.
-- The top has still to go through sign-off in full; until then its pending
-  rows keep the latest figures.
-- The classifier's routed database of `layout_4` was built before the flow
-  gave only clock trunks and branches the double-spacing rule; its ECO
-  gives the leaf nets the default rule. A new layout of the classifier with
-  the flow of `layout_8` was not run.
-- Flat timing and the flat insertion and skew check wait for the routed
-  ECO databases.
+  `eco_check.tcl`) runs the router a step at a time: one incremental step
+  for the nets without wires, then the router's own marker-driven rows. In
+  `runs/layout_9.rst` it holds every clock net that keeps its wires as
+  fixed wiring (the classifier's second round had rerouted 16 clock nets
+  through M2 and M3, which turned +12.0 ps of hold into -11.6 ps), takes the
+  edit session's access points, and frees a clock net for the next attempt
+  when the check finds a corner-spacing marker against it. The edit and
+  check sessions read the level's own SDC once the extraction is loaded, so
+  that the port budgets' reference register is the one sign-off chooses;
+  the hold repair may no longer cost setup. On the slice, the standalone
+  check of the whole die grows past 40 GB, so the slice's ECO leaves that
+  check out (`ECO_CORNER_CHECK=0`); the classifier's check took 24 to 25 GB
+  on 2 and 6 threads and was ended by the kernel twice while the top ran
+  beside it, so it runs on one thread (`ECO_CHECK_THREADS=1`).
+- The classifier's ECO stage now runs five rounds (`ECO_ROUNDS` in
+  `flow/flow.mk`), as its signed-off database was made; the third to fifth
+  ran with the route and SDC changes above, the first two without them, so
+  a clean rebuild repeats the rounds but not exactly their figures.
+- The top (`runs/layout_9.rst`): laid out again on the new slice's views.
+  Its base route read -93.9 ps of setup at SS behind 148 buffers that the
+  global-route stage's legalization had carried far off their wires, which
+  `flow/scripts/detour.tcl` now moves back (at global route and in the ECO;
+  the base route of `layout_9` predates that change). Its ECO's edit read
+  +10.1 ps of setup and +12.0 ps of hold; the route's third attempt went
+  through sign-off's checks without simulation, DRC or LVS: setup -33.7 ps
+  at SS (1 endpoint), hold met at every corner, port register skew 40.4 ps,
+  and misses on clock slew (137.1 ps at the ring node's registers), 84 slew
+  pins on the unbuffered `scan_mode` (held by case analysis in the flow
+  SDC, so never repaired) and 7 corner-spacing markers against held clock
+  nets. The fourth attempt was stopped at one router marker on a slice
+  pin's edge (`net1535`). The top has not been signed off.
+- Flat timing on that top (`scripts/flat_timing.sh`, `runs/layout_9.rst`):
+  with the top's ECO route attempt 3, the signed-off slice and the
+  classifier's fourth round, hold is met across the hierarchy at SS and FF
+  in both modes (+4.7 ps at FF) and shift setup at SS (+947.8 ps); setup
+  at SS in func mode misses by 33.8 ps (the top's own path), and the clock
+  reaches its 28,747 registers and memories between 423.2 and 560.9 ps
+  (insertion within 595 ps, skew 137.7 ps against 100 ps: the top's
+  enqueue registers early, the classifier's map memories late). The
+  script fails on those two items.
 - The top's IR drop: the command places each hardened block's whole current
-  at one node at the block's centre (`tool:` row); `make ir-split` stands
-  in. The row has not been tried again with sign-off 1.6d, since no top of
-  the closure pass has a finished ECO database yet. The partitions' own drops (1.54% and 1.08% in the second layouts)
-  wait for the closure pass's sign-off with the closer M5 straps; the
-  classifier read 0.57% in its `layout_4` run.
-- B1: on A0's routed classifier of the clean rebuild, the classifier's ECO
-  took 36 spare gates and a spare flop, routed 72 nets with no violation,
-  and passes the layer comparison and sign-off's `lock`, `design`, `equiv`
-  and `frozen` checks (`runs/b1_eco.rst`). The slice's ECO, rehearsed on
-  the routed slice of `layout_4` (`runs/b1_eco_2.rst`), took 16 spare gates
-  and rerouted 34 nets with no router marker, and passed the layer
-  comparison and sign-off's `placement`, `structure`, `lvs` and `equiv`; it
-  failed `routing` and `drc` on the corner spacing above and setup at SS by
-  -43.1 ps, where two spares sit on the scan path from `scan_group_index[2]`
-  to `bit_pointer[3]`, so that patch needs spares off that path. B1's route session (`eco/b1_route.tcl`) now holds the
-  wires' patches too, but has no corner-spacing check of its own yet. Both levels
-  wait for A0's ECO databases, after which the B1 configurations' `except`
-  lists and `nets_rerouted` goals follow from those runs; B1's full
-  sign-off, the top's B1 layout and the release are still to come.
+  at one node at the block's centre (`tool:` row); tried again with
+  sign-off 1.6d, it read 6.95% at `u_slice3`'s centre. `make ir-split`
+  stands in; its sum needs the top's full run.
+- B1: the slice's patch on the signed-off slice (`runs/layout_9.rst`)
+  chose the same 16 spares and 34 nets as on `layout_4` but did not route:
+  holding every other net as fixed wiring leaves either router markers at a
+  held wire or corner-spacing markers that the router does not judge, and
+  freeing the held nets of those markers moved the conflict to their
+  neighbours (four attempts). The B1 route has to give the router every net
+  as regular wiring, as the closure ECO now does. B1's corner-spacing check
+  (over the patch's window) has run and failed on that route. The
+  classifier's B1 patch was rehearsed on `layout_4` only
+  (`runs/b1_eco.rst`); B1's `except` lists and `nets_rerouted` goals, its
+  full sign-off, the top's B1 layout and the release are still to come.
+- A new layout of the classifier with the flow of `layout_8` was not run.
 - The top's `levels` check waits for both partitions to pass.
-- `runs/signoff.csv`, written by `signoff run --record`, holds the second
-  layouts' recorded figures.
+- `runs/signoff.csv`, written by `signoff run --record`, holds the
+  recorded figures of the latest full runs.
 
 ## Layout of the repository
 
