@@ -185,7 +185,7 @@ On the same database the layout metrics script read utilization 54.29%
 the 17 squares in every Vt, and ``scripts/scan_shift.py`` flushed all
 4,940 scan flops (the slice's 5,354 flush too on its signed-off netlist).
 Its views were written again from this database (mean clock insertion
-315.7 ps at SS). Picture: ``voq_classifier_layout_9_eco_round5.png``.
+316.4 ps at SS). Picture: ``voq_classifier_layout_9_eco_round5.png``.
 
 The top on the new slice
 ------------------------
