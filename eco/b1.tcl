@@ -17,6 +17,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $base 6_final.odb]
 read_sdc [file join $base 6_final.sdc]
 set block [ord::get_db_block]
+
+# A0's parasitics at the slow corner, for the slack at each patch's sink
+set spef [file join $base 6_final.spef]
+if { [file exists $spef] } {
+  read_spef {*}[expr { [info exists ::env(CORNERS)] ? [list -corner [lindex $::env(CORNERS) 0]] : {} }] $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set dbu [$block getDbUnitsPerMicron]
 note "A0 database: [file join $base 6_final.odb]"
 note "B1 netlist: $::env(ECO_NETLIST)"
@@ -179,22 +188,27 @@ if { !$proved } {
 }
 note "edited A0 equals B1 on all $count endpoints (ABC cec, round [expr { $round - 1 }])"
 
-foreach patch $patches result $mapped chosen $choices {
+foreach patch $patches result $mapped chosen $choices plan $::eco::plans {
+  set slack [dict get $plan slack]
   if { [dict get $patch mode] == "multi" } {
     note "patch of [llength [dict get $patch targets]] nets forced together, for [llength [dict get $patch covers]] endpoints"
     foreach target [dict get $patch targets] signal [lindex $result 1] {
       set function [expr { [dict get $target mode] == "table" ? "table over [join [dict get $target inputs] {, }]" :
         "B1's cone of [dict get $target partner]" }]
-      note "  [dict get $target net] at [llength [dict get $target loads]] loads, $function, from $signal"
+      note [format "  %s at %d loads, %s, from %s, A0 slack %.1f ps" [dict get $target net] \
+        [llength [dict get $target loads]] $function $signal [dict get $slack $signal]]
     }
   } else {
     lassign [dict get $patch sink] sink_inst sink_pin
     set master [expr { $sink_inst == "port" ? "port" : [[[$block findInst $sink_inst] getMaster] getName] }]
-    note "patch at $sink_inst/$sink_pin ($master), [dict get $patch mode], for [llength [dict get $patch covers]] endpoints"
+    note [format "patch at %s/%s (%s), %s, for %d endpoints, A0 slack %.1f ps" $sink_inst $sink_pin $master \
+      [dict get $patch mode] [llength [dict get $patch covers]] [dict get $slack [lindex $result 1]]]
   }
   foreach cell [lindex $result 0] spare $chosen {
     lassign [eco::inst_position $block $spare] x y
-    note [format "  %s at (%.2f, %.2f) um: %s" $spare [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $cell]
+    set timed [expr { [dict exists [dict get $plan tight] [lindex $cell 2]] ? ", chosen for slack" : "" }]
+    note [format "  %s at (%.2f, %.2f) um: %s%s" $spare [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+      $cell $timed]
   }
 }
 

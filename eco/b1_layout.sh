@@ -14,8 +14,11 @@ for file in 6_final.odb 6_final.sdc; do
   [ -f "$base/$file" ] || { echo "no A0 $file in $base"; exit 1; }
 done
 
-# B1_ROUTE_ONLY=1 takes the edit of an earlier run (its 6_0_eco_edited.odb) and runs the route attempts alone
-route_only=${B1_ROUTE_ONLY:-0}
+# B1_ROUTE_ONLY=1 takes the edit of an earlier run (its 6_0_eco_edited.odb) and runs the route attempts alone.
+# B1_RESUME=1 goes on from the last failed attempt's database and markers instead, after a route that was
+# stopped from outside (the kernel ended the slice's second attempt once while other routes ran beside it)
+resume=${B1_RESUME:-0}
+route_only=${B1_ROUTE_ONLY:-$resume}
 
 # B1's RTL through the flow's own synthesis
 [ "$route_only" = 1 ] || "${flow[@]}" RTL_DIR="$rtl" synth
@@ -35,8 +38,22 @@ if [ "$route_only" != 1 ]; then
 fi
 from=$(realpath --relative-to="$results" "$base")
 route_args="ECO_FROM=$from ECO_BASE=$base ECO_ROUTE_ITERATIONS=${B1_ROUTE_ITERATIONS:-40} ECO_CHECK_THREADS=${B1_CHECK_THREADS:-2}"
-rm -f "$results/6_0_eco_partial.odb" "$objects/release.txt" "$objects/afresh.txt" "$objects/attempt_failed"
-for attempt in 1 2 3 4 5 6; do
+first=1
+if [ "$resume" = 1 ]; then
+  [ -f "$results/6_0_eco_partial.odb" ] || { echo "no failed attempt to resume in $results"; exit 1; }
+  last=$(ls "$work"/logs/asap7/$level/b1/6_0_eco_route_*.log | sed 's/.*_//; s/\.log$//' | sort -n | tail -1)
+  # a check that failed left the markers' nets for the next attempt; an attempt that was stopped had already
+  # taken them, and runs again
+  if [ -f "$objects/release.txt" ]; then
+    first=$((last + 1))
+  else
+    first=$last
+    [ ! -f "$objects/release_done.txt" ] || cp "$objects/release_done.txt" "$objects/release.txt"
+  fi
+else
+  rm -f "$results/6_0_eco_partial.odb" "$objects/release.txt" "$objects/afresh.txt" "$objects/attempt_failed"
+fi
+for attempt in $(seq $first 6); do
   rm -f "$objects/attempt_failed"
   "${flow[@]}" orfs ORFS_TARGET=run ORFS_ARGS="RUN_SCRIPT=$PWD/flow/scripts/eco_route.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_route_$attempt $route_args" \

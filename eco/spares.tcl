@@ -2,6 +2,12 @@ namespace eval eco {
   variable kinds {NAND2x1 NOR2x1 INVx1 AOI21x1 AO22x1 SDFHx1}
   # a faster spare is taken over a nearer one only within these distances (um)
   variable vt_penalty {L 0.0 R 1.0 SL 2.0}
+  # Two spare gates and their wires cost up to about 100 ps at SS (B1 on the slice: 47 and 34 ps in an INVx1
+  # and an AOI21x1 17 um apart, where A0 had 63.8 ps at the sink). Cells that feed a sink with less A0 slack
+  # than tight_slack (ps) take SLVT first and sit where the chain's wire is shortest
+  variable tight_slack 150.0
+  variable tight_penalty {SL 0.0 L 1.0 R 2.0}
+  variable slacks {}
 }
 
 # free spares: {kind vt x y} by instance, their inputs still on a spare tie net and their outputs open
@@ -76,9 +82,12 @@ proc eco::mean { points } {
 }
 
 # the nearest free spare of a kind, faster thresholds first within their penalty; taken from the pool
-proc eco::take_spare { block poolname kind point } {
+proc eco::take_spare { block poolname kind point { penalty {} } } {
   variable vt_penalty
   upvar $poolname pool
+  if { $penalty == {} } {
+    set penalty $vt_penalty
+  }
   set dbu [$block getDbUnitsPerMicron]
   lassign $point x y
   set best ""
@@ -88,7 +97,7 @@ proc eco::take_spare { block poolname kind point } {
     if { $spare_kind != $kind } {
       continue
     }
-    set cost [expr { (abs($sx - $x) + abs($sy - $y)) / double($dbu) + [dict get $vt_penalty $vt] }]
+    set cost [expr { (abs($sx - $x) + abs($sy - $y)) / double($dbu) + [dict get $penalty $vt] }]
     if { $best == "" || $cost < $best_cost } {
       set best $name
       set best_cost $cost
@@ -101,29 +110,118 @@ proc eco::take_spare { block poolname kind point } {
   return $best
 }
 
-# a spare for each mapped cell, near the cells that drive and read it
+# A0's setup slack (ps) at a sink pin, or at an output port; a pin that no path reaches has plenty
+proc eco::sink_slack { inst pin } {
+  variable slacks
+  set key $inst/$pin
+  if { [dict exists $slacks $key] } {
+    return [dict get $slacks $key]
+  }
+  if { $inst == "port" } {
+    set object [get_ports -quiet [string map {\\ {}} $pin]]
+  } else {
+    set object [sta::find_pin $key]
+    if { $object == "NULL" || $object == "" } {
+      set object [get_pins -quiet [string map {\\ {}} $key]]
+    }
+  }
+  set slack 1e9
+  if { $object != "NULL" && $object != "" } {
+    set value [get_property $object slack_max]
+    if { [string is double -strict $value] && abs($value) < 1e6 } {
+      set slack $value
+    }
+  }
+  dict set slacks $key $slack
+  return $slack
+}
+
+proc eco::median { values } {
+  set values [lsort -real $values]
+  set count [llength $values]
+  set half [expr { $count / 2 }]
+  if { $count % 2 } {
+    return [lindex $values $half]
+  }
+  return [expr { ([lindex $values [expr { $half - 1 }]] + [lindex $values $half]) / 2.0 }]
+}
+
+# positions for a patch's cells that shorten its wires: each unplaced cell goes to the median of the
+# drivers of its A0 inputs, its sink's loads and the cells it drives or reads, placed or not
+proc eco::refine { cells fixed links placed } {
+  set position {}
+  foreach cell $cells {
+    set name [lindex $cell 2]
+    if { [dict exists $placed $name] } {
+      dict set position $name [dict get $placed $name]
+    } elseif { [llength [dict get $fixed $name]] > 0 } {
+      dict set position $name [mean [dict get $fixed $name]]
+    }
+  }
+  foreach cell $cells {
+    set name [lindex $cell 2]
+    if { ![dict exists $position $name] } {
+      set near {}
+      foreach other [dict get $links $name] {
+        if { [dict exists $position $other] } {
+          lappend near [dict get $position $other]
+        }
+      }
+      dict set position $name [expr { [llength $near] ? [mean $near] : {0 0} }]
+    }
+  }
+  for { set pass 0 } { $pass < 20 } { incr pass } {
+    foreach cell $cells {
+      set name [lindex $cell 2]
+      if { [dict exists $placed $name] } {
+        continue
+      }
+      set points [dict get $fixed $name]
+      foreach other [dict get $links $name] {
+        lappend points [dict get $position $other]
+      }
+      dict set position $name [list [median [lmap point $points { lindex $point 0 }]] \
+        [median [lmap point $points { lindex $point 1 }]]]
+    }
+  }
+  return $position
+}
+
+# a spare for each mapped cell. Cells that feed a sink with little A0 slack are chosen first, fastest
+# threshold first and where the chain's wire is shortest; the others go near the cells that drive and read
+# them, the cell that drives the sink at the sink
 proc eco::choose_spares { block poolname patches mapped } {
+  variable tight_slack
+  variable tight_penalty
   upvar $poolname pool
-  set choices {}
+  set plans {}
   foreach patch $patches result $mapped {
     lassign $result cells output
     # a patch of several outputs: each output cell at the loads that it takes over
     set at {}
+    set loads {}
+    set slack {}
     if { [dict get $patch mode] == "multi" } {
       set points {}
       foreach target [dict get $patch targets] signal $output {
         set near {}
+        set worst 1e9
         foreach load [dict get $target loads] {
           lappend near [inst_position $block [lindex $load 0]]
+          set worst [expr { min($worst, [sink_slack {*}$load]) }]
         }
         lappend points {*}$near
         dict set at $signal [mean $near]
+        dict lappend loads $signal {*}$near
+        dict set slack $signal [expr { [dict exists $slack $signal] ? min([dict get $slack $signal], $worst) : $worst }]
       }
     } else {
       lassign [dict get $patch sink] sink_inst sink_pin
       set sink_point [expr { $sink_inst == "port" ? [driver_position $block $sink_pin] : [inst_position $block $sink_inst] }]
       set points [list $sink_point]
       dict set at $output $sink_point
+      dict set loads $output [list $sink_point]
+      dict set slack $output [sink_slack $sink_inst $sink_pin]
     }
     foreach cell $cells {
       foreach {pin signal} [lindex $cell 1] {
@@ -133,10 +231,90 @@ proc eco::choose_spares { block poolname patches mapped } {
       }
     }
     set centre [mean $points]
-    set placed {}
-    set chosen {}
+
+    # the cells behind each sink with little slack
+    set names [lmap cell $cells { lindex $cell 2 }]
+    set tight {}
+    dict for {signal value} $slack {
+      if { $value < $tight_slack } {
+        lappend tight $signal
+      }
+    }
+    set tight_cells {}
+    while { [llength $tight] > 0 } {
+      set signal [lindex $tight 0]
+      set tight [lrange $tight 1 end]
+      set index [lsearch -exact $names $signal]
+      if { $index < 0 || [dict exists $tight_cells $signal] } {
+        continue
+      }
+      dict set tight_cells $signal 1
+      foreach {pin input} [lindex $cells $index 1] {
+        lappend tight $input
+      }
+    }
+
+    # what each cell is joined to: A0 drivers and sink loads stay where they are
+    set fixed {}
+    set links {}
+    foreach cell $cells {
+      set name [lindex $cell 2]
+      dict set fixed $name {}
+      dict set links $name {}
+    }
     foreach cell $cells {
       lassign $cell kind pins name
+      foreach {pin signal} $pins {
+        if { [string match net:* $signal] } {
+          dict lappend fixed $name [driver_position $block [string range $signal 4 end]]
+        } elseif { $signal in $names } {
+          dict lappend links $name $signal
+          dict lappend links $signal $name
+        }
+      }
+      if { [dict exists $loads $name] } {
+        dict lappend fixed $name {*}[dict get $loads $name]
+      }
+    }
+    lappend plans [dict create cells $cells at $at centre $centre tight $tight_cells fixed $fixed links $links \
+      slack $slack]
+  }
+  set ::eco::plans $plans
+
+  # the cells on paths with little slack first, so that faster spares near them are still free
+  set placed_by {}
+  set chosen_by {}
+  foreach plan $plans {
+    set placed {}
+    set chosen {}
+    set cells [dict get $plan cells]
+    foreach cell $cells {
+      lassign $cell kind pins name
+      if { ![dict exists [dict get $plan tight] $name] } {
+        lappend chosen ""
+        continue
+      }
+      set position [refine $cells [dict get $plan fixed] [dict get $plan links] $placed]
+      set spare [take_spare $block pool $kind [dict get $position $name] $tight_penalty]
+      dict set placed $name [inst_position $block $spare]
+      lappend chosen $spare
+    }
+    lappend placed_by $placed
+    lappend chosen_by $chosen
+  }
+
+  set choices {}
+  foreach plan $plans placed $placed_by chosen $chosen_by {
+    set centre [dict get $plan centre]
+    set at [dict get $plan at]
+    set cells [dict get $plan cells]
+    set index -1
+    foreach cell $cells {
+      incr index
+      lassign $cell kind pins name
+      if { [lindex $chosen $index] != "" } {
+        continue
+      }
       set near {}
       foreach {pin signal} $pins {
         if { [string match net:* $signal] } {
@@ -158,7 +336,7 @@ proc eco::choose_spares { block poolname patches mapped } {
       }
       set spare [take_spare $block pool $kind [mean $near]]
       dict set placed $name [inst_position $block $spare]
-      lappend chosen $spare
+      lset chosen $index $spare
     }
     lappend choices $chosen
   }
@@ -441,4 +619,46 @@ proc eco::release_wires { held } {
       $restored setIsJumper $jumper
     }
   }
+}
+
+# every routed net's wire by net name, as {signature shapes}: the signature is the wire's sorted opcodes and
+# data, which also change where the router only rewrote a net in its own words (paths in another order, a
+# stub or a patch added: 33 nets of B1's first slice route, with three of the corner-spacing markers that
+# sign-off found), and the shapes are its paths' sorted shapes ({layer x0 y0 x1 y1} joined by colons, vias
+# as V:name:x:y)
+proc eco::wire_shapes { block } {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set shapes {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    set codes {}
+    set count [$wire count]
+    for { set index 0 } { $index < $count } { incr index } {
+      lappend codes "[$wire getOpcode $index]:[$wire getData $index]"
+    }
+    set list {}
+    $iterator begin $wire
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $item] } {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          lappend list "V:[$via getName]:$x:$y"
+        } else {
+          lappend list "[[$shape getTechLayer] getName]:[$shape xMin]:[$shape yMin]:[$shape xMax]:[$shape yMax]"
+        }
+      }
+    }
+    dict set shapes [$net getName] [list [join [lsort $codes] " "] [lsort -unique $list]]
+  }
+  return $shapes
 }
