@@ -20,9 +20,9 @@ keep = ["netlist", "placement", "base_layers", "clock_tree", "pins", "outline"]
 except = [
   "_37648_", "_39747_", "_41245_", "_54782_", "_54783_", "_63584_", "_63585_", "_63588_", "_63589_", "_63592_",
   "_63593_", "_63595_", "_63596_", "place9396", "place9406", "place9407", "spare_2_AOI21x1_L_1", "spare_2_INVx1_L_1",
-  "spare_2_NOR2x1_L_0", "spare_2_NOR2x1_L_1", "spare_2_NOR2x1_R_1", "spare_3_INVx1_R_0", "spare_3_INVx1_R_1",
-  "spare_3_NAND2x1_L_1", "spare_3_NAND2x1_R_0", "spare_3_NOR2x1_L_1", "spare_7_AOI21x1_L_1", "spare_7_NOR2x1_R_0",
-  "spare_8_AOI21x1_L_0", "spare_8_AOI21x1_R_1", "spare_8_INVx1_L_0", "spare_8_INVx1_R_0"
+  "spare_2_NOR2x1_L_0", "spare_2_NOR2x1_L_1", "spare_2_NOR2x1_R_1", "spare_3_INVx1_R_0", "spare_3_NAND2x1_L_1",
+  "spare_3_NAND2x1_R_0", "spare_3_NOR2x1_L_1", "spare_7_AOI21x1_SL_0", "spare_7_INVx1_SL_0", "spare_7_NOR2x1_R_0",
+  "spare_8_AOI21x1_L_0", "spare_8_AOI21x1_SL_1", "spare_8_INVx1_L_0", "spare_8_INVx1_SL_1"
 ]
 reason = "the sixteen spares form the class-qualified credit term of the request gate and the last-credit terms of the queue scan's pointers, and the sixteen A0 cells named first take those terms on one input pin each in place of the net that A0 gave them; no cell is added, moved or resized"
 
