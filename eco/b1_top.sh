@@ -14,9 +14,13 @@ for file in voq_slice.gds voq_classifier.gds voq_slice.lef voq_classifier.lef; d
 done
 # the stock GDS step writes its log without making the folder
 mkdir -p "$results" "$work/logs/asap7/voq_writer/b1"
-for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do
+for file in 6_final.def 6_final.v 6_final.sdc 6_final.spef; do
   cp "$base/$file" "$results/"
 done
 
+# the database is read again from the DEF with B1's partition abstracts, as the GDS takes B1's partition GDS
+make -f flow/flow.mk LEVEL=voq_writer WORK_HOME="$work" FLOW_VARIANT=b1 PARTITION_VIEWS="$views" orfs ORFS_TARGET=run \
+  ORFS_ARGS="RUN_SCRIPT=$PWD/eco/b1_top_db.tcl RUN_LOG_NAME_STEM=6_final_db"
+
 make -f flow/flow.mk LEVEL=voq_writer WORK_HOME="$work" FLOW_VARIANT=b1 PARTITION_VIEWS="$views" orfs ORFS_TARGET=do-gds
-ls -l "$results/6_final.gds"
+ls -l "$results/6_final.odb" "$results/6_final.gds"

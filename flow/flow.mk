@@ -122,15 +122,20 @@ ECO_LONG_NET_LAYERS ?= M4-M7
 # the extracted route. Tried as the top's third round at 250 (layout_10): slew misses fell from 55 to 49
 # and hold at FF from +1.5 to -7.1 ps, so it is off and the top's ECO runs two rounds
 ECO_REROUTE_SLEW ?= 0
+# ECO_REROUTE_ONLY=1 routes those nets again and changes no cell (flow/scripts/eco_repair.tcl)
+ECO_REROUTE_ONLY ?= 0
+# the variant that a round writes; a later round reads the eco variant's previous round (ECO_FROM)
+ECO_VARIANT ?= eco
 ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	ECO_CLOCK_SLEW_REG=$(ECO_CLOCK_SLEW_REG) \
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CHECK_THREADS=$(ECO_CHECK_THREADS) ECO_CORNER_CHECK=$(ECO_CORNER_CHECK) \
-	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_LONG_NET_LAYERS=$(ECO_LONG_NET_LAYERS) ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW)
+	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_LONG_NET_LAYERS=$(ECO_LONG_NET_LAYERS) ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW) \
+	ECO_REROUTE_ONLY=$(ECO_REROUTE_ONLY)
 # The route session gives the changed nets new guides and runs the router in its incremental mode over the
 # whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
 # routing to the next one
-ECO_OBJECTS = $(WORK_HOME)/objects/asap7/$(LEVEL)/eco/eco
+ECO_OBJECTS = $(WORK_HOME)/objects/asap7/$(LEVEL)/$(ECO_VARIANT)/eco
 ECO_STEM = 6_0_eco$(if $(filter 1,$(ECO_ROUND)),,_round$(ECO_ROUND))
 eco:
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -139,12 +144,12 @@ eco:
 
 eco_edit:
 	rm -rf $(ECO_OBJECTS)
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=$(ECO_STEM) $(ECO_ARGS)"
 
 # ECO_RESUME=1 continues a stopped route from the newest of its partial database and the router's last
 # per-pass database
-ECO_PARTIAL = $(WORK_HOME)/results/asap7/$(LEVEL)/eco/6_0_eco_partial.odb
+ECO_PARTIAL = $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco_partial.odb
 eco_route:
 ifdef ECO_RESUME
 	last=$$(ls -t $(ECO_PARTIAL) $(ECO_OBJECTS)/drt_iter*.odb 2>/dev/null | head -n 1); \
@@ -155,14 +160,14 @@ else
 endif
 	for attempt in $(if $(ECO_RESUME),r1 r2 r3 r4 r5 r6,1 2 3 4 5 6); do \
 	  rm -f $(ECO_OBJECTS)/attempt_failed; \
-	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
+	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_route_$$attempt $(ECO_ARGS)" \
-	    && $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET=run \
+	    && $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	    ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_check_$$attempt $(ECO_ARGS)" \
 	    && break; \
 	  [ $${attempt#r} -lt 6 ] && [ -f $(ECO_OBJECTS)/attempt_failed ] || exit 1; \
 	done
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=eco orfs ORFS_TARGET="do-6_report do-gds"
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET="do-6_report do-gds"
 
 # the partition's views for the top, one corner a session so that each view keeps its own clock to output.
 # write_timing_model would add the clock port's driving cell to every arc, so the views are written without it

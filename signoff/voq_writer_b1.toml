@@ -15,7 +15,7 @@ views = "build/b1/views"
 # the top's own netlist and layout stay A0's, and only the partitions' views and GDS are B1's
 [files]
 synth = "build/flow/voq_writer/results/asap7/voq_writer/base/1_2_yosys.v"
-odb = "$a0/6_final.odb"
+odb = "$b1/6_final.odb"
 gds = "$b1/6_final.gds"
 
 [frozen]

@@ -129,6 +129,33 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# ECO_REROUTE_ONLY=1 changes no cell: the long nets chosen above lose their wires, and the route session
+# routes them alone (on ECO_LONG_NET_LAYERS). The top's third round had moved clock sinks and buffers and
+# repaired as well, and its hold at FF fell from +1.5 to -7.1 ps while its rerouted nets went round the
+# classifier's west edge on M4 and M5 (net8726: 108 um of M4, 69 um of M5), where M7 over the classifier
+# carried 644 um of wiring on its 126 um width
+if { [info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY) } {
+  if { [llength $reroute] == 0 } {
+    utl::error FLW 887 "ECO_REROUTE_ONLY: no long net has a load slew over $::env(ECO_REROUTE_SLEW) ps"
+  }
+  foreach name $reroute {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "reroute only: cells placed or resized: 0, nets routed again: [llength $reroute]"
+  set work [file join $::env(OBJECTS_DIR) eco]
+  file mkdir $work
+  write_db [file join $::env(RESULTS_DIR) 6_0_eco_edited.odb]
+  close [open [file join $work moved.txt] w]
+  set out [open [file join $work touched.txt] w]
+  puts $out [join $reroute \n]
+  close $out
+  close $report
+  exit
+}
+
 # far clock sinks. The tree builder hung a few registers and leaf buffers up to 75 um from their branch
 # buffer (the classifier's lane 0 sideband registers beside its west pins, on a branch of a gate at the
 # lane's centre), and that one wire set their clock slew (335 ps at TT) and arrival. Sinks more than

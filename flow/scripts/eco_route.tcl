@@ -180,12 +180,14 @@ if { [llength $unrouted] > 0 } {
     global_route -allow_congestion
     restore_aside $aside
     if { [info exists ::env(ECO_GRT_ONLY)] } {
-      foreach name [lrange $long 0 5] {
+      foreach name [lrange $long 0 11] {
         set layers {}
+        set xs {}
         foreach guide [[$block findNet $name] getGuides] {
           lappend layers [[$guide getLayer] getName]
+          lappend xs [[$guide getBox] xMin] [[$guide getBox] xMax]
         }
-        note "guides of $name: [lsort -unique $layers]"
+        note "guides of $name: [lsort -unique $layers], x [tcl::mathfunc::min {*}$xs] to [tcl::mathfunc::max {*}$xs]"
       }
     }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
