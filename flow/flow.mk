@@ -122,7 +122,9 @@ ECO_LONG_NET_LAYERS ?= M4-M7
 # the extracted route. Tried as the top's third round at 250 (layout_10): slew misses fell from 55 to 49
 # and hold at FF from +1.5 to -7.1 ps, so it is off and the top's ECO runs two rounds
 ECO_REROUTE_SLEW ?= 0
-# ECO_REROUTE_ONLY=1 routes those nets again and changes no cell (flow/scripts/eco_repair.tcl)
+# ECO_REROUTE_ONLY=1 routes those nets again and changes no cell (flow/scripts/eco_repair.tcl). Tried on the top
+# with ECO_LONG_NET_LAYERS=M6-M7 (layout_11): the guides crossed the classifier on M7, and the detailed route
+# stood at 404 markers after 23 steps
 ECO_REROUTE_ONLY ?= 0
 # the variant that a round writes; a later round reads the eco variant's previous round (ECO_FROM)
 ECO_VARIANT ?= eco

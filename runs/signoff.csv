@@ -25,14 +25,14 @@ voq_classifier_b1,core_area_um2,11307.5
 voq_classifier_b1,die_area_um2,11526.3
 voq_classifier_b1,excepted_endpoints,2
 voq_classifier_b1,exceptions,6
-voq_classifier_b1,hold_slack_ns,-0.017754
+voq_classifier_b1,hold_slack_ns,0.010374
 voq_classifier_b1,max_delays_ns,1.25
 voq_classifier_b1,period_ns,1.25
 voq_classifier_b1,power_mw,28.2177
-voq_classifier_b1,setup_slack_ns,0.01775
+voq_classifier_b1,setup_slack_ns,0.014012
 voq_classifier_b1,synth_cells,13689
 voq_classifier_b1,timed_endpoints,23012
-voq_classifier_b1,wire_length_um,251782
+voq_classifier_b1,wire_length_um,251818
 voq_slice,bench_cycles,7412
 voq_slice,bench_starts_per_cycle,3.9938
 voq_slice,bench_steady_end_ns,7735
@@ -59,28 +59,28 @@ voq_slice_b1,core_area_um2,15050.9
 voq_slice_b1,die_area_um2,15293.6
 voq_slice_b1,excepted_endpoints,3
 voq_slice_b1,exceptions,6
-voq_slice_b1,hold_slack_ns,0.011941
+voq_slice_b1,hold_slack_ns,0.012011
 voq_slice_b1,max_delays_ns,1.25
 voq_slice_b1,period_ns,1.25
-voq_slice_b1,power_mw,62.062
-voq_slice_b1,setup_slack_ns,-0.038624
+voq_slice_b1,power_mw,62.0624
+voq_slice_b1,setup_slack_ns,0.002645
 voq_slice_b1,synth_cells,36201
 voq_slice_b1,timed_endpoints,22554
-voq_slice_b1,wire_length_um,351679
-voq_writer,bench_cycles,7376
-voq_writer,bench_starts_per_cycle,3.9921
-voq_writer,bench_steady_end_ns,7700
+voq_slice_b1,wire_length_um,351602
+voq_writer,bench_cycles,7412
+voq_writer,bench_starts_per_cycle,3.9938
+voq_writer,bench_steady_end_ns,7735
 voq_writer,bench_steady_start_ns,4693.8
-voq_writer,cell_area_um2,2466.13
-voq_writer,core_area_um2,93153.2
-voq_writer,die_area_um2,94612.3
-voq_writer,excepted_endpoints,360
+voq_writer,cell_area_um2,2408.97
+voq_writer,core_area_um2,95104.1
+voq_writer,die_area_um2,96579
+voq_writer,excepted_endpoints,348
 voq_writer,exceptions,14
-voq_writer,hold_slack_ns,-0.031557
+voq_writer,hold_slack_ns,0.001547
 voq_writer,max_delays_ns,1.25
 voq_writer,period_ns,1.25
-voq_writer,power_mw,9.52099
-voq_writer,setup_slack_ns,-3.65379
-voq_writer,synth_cells,10993
-voq_writer,timed_endpoints,16822
-voq_writer,wire_length_um,312963
+voq_writer,power_mw,286.537
+voq_writer,setup_slack_ns,0.007127
+voq_writer,synth_cells,10959
+voq_writer,timed_endpoints,16932
+voq_writer,wire_length_um,397204

@@ -74,3 +74,7 @@ layout_10,voq_writer,ECO round 3 (reroute of long nets with slew; sign-off timin
 layout_10,flat,flat timing on the top's ECO round 2 (setup SS func and hold FF),-30.1,-58.0,-1.1,,,,,,layout_10.rst
 layout_10,voq_slice,B1 patch on the signed-off slice (sign-off; setup SS),-38.6,,,,5,,,,layout_10.rst
 layout_10,voq_classifier,B1 patch on the signed-off classifier, first edit (sign-off; setup SS and hold FF),,,-17.8,,,,,,layout_10.rst
+layout_11,voq_writer,ECO round 2 full sign-off with --record (setup SS and hold FF),7.1,,1.5,,0,,2409,,layout_11.rst
+layout_11,voq_writer,reroute of 138 long nets on M6 and M7 (eco4 variant; stopped at step 23 with 404 router markers),,,,,404,,,,layout_11.rst
+layout_11,voq_classifier,B1 second edit route attempt 3 (sign-off; setup SS and hold FF),14.0,,10.4,,1,,,,layout_11.rst
+layout_11,voq_slice,B1 timing-aware patch route attempt 2 (sign-off timing and routing; setup SS and hold FF),2.6,,12.0,,1,,,,layout_11.rst

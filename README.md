@@ -11,7 +11,7 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 
 ![voq_writer, the second ECO round of layout_10](runs/voq_writer_layout_10_eco_round2.png)
 
-**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS); the top `voq_writer` is not: its timing, clocks, routing, DRC, LVS and simulations pass, and 55 slew pins and the IR-drop `tool:` row stand open (`runs/layout_10.rst`). Stepping B1's patches route on both partitions and pass the layer comparison, and are not signed off.** The first two layout
+**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stands at SIGNOFF OPEN (`runs/layout_11.rst`): every check passes, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row, both on the pending list. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but one corner-spacing marker and the goal on rerouted nets, and B1's slice now meets setup.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -196,21 +196,24 @@ Open (each row of `signoff/pending` gives its figure and cause):
   `flow/flow.mk`), as its signed-off database was made; the third to fifth
   ran with the route and SDC changes above, the first two without them, so
   a clean rebuild repeats the rounds but not exactly their figures.
-- The top (`runs/layout_9.rst`, `runs/layout_10.rst`): its ECO's second
+- The top (`runs/layout_9.rst` to `runs/layout_11.rst`): its ECO's second
   round buffered `scan_mode`, gave the ring node's registers leaf buffers
-  beside them and routed long nets on M4 to M7 first. Sign-off on that
-  round (a full run on a scratch copy of the configuration, whose partition
-  GDS paths were wrong, so `drc`, `lvs`, `power`, `ir` and `levels` ran
-  again on their own) met setup (+7.1 ps at SS) and hold (+1.5 ps at FF) in
-  both modes, passed `clocks` (16 items), `routing`, DRC, LVS, the bench, gate-level
-  simulation, coverage, mutants, equivalence and crossings, and failed on 55
-  slew pins at SS: nets that the first round had routed on M2 and M3 round
-  the classifier. A third round that routed those nets again left 49 and
-  cost hold (-7.1 ps at FF), so the second round stands and the slew row
-  stays pending after three attempts: a net from the channel above the
-  classifier to the one below has no row for a buffer on its way, which
-  the floorplan would have to give it. With that and the IR-drop `tool:`
-  row the top has not been signed off.
+  beside them and routed long nets on M4 to M7 first. Its full sign-off
+  (`signoff run signoff/voq_writer.toml -j 8 --record`, `runs/layout_11.rst`)
+  gave SIGNOFF OPEN: setup +7.1 ps at SS and hold +1.5 ps at FF in both
+  modes, `clocks`, `routing`, DRC on every window, LVS, `levels` and the
+  simulations pass, and 55 slew pins at SS and the IR-drop `tool:` row
+  stand open. The slew pins lie on nets that the first round routed on M2
+  and M3 round the classifier's west edge, about 200 um of thin wire
+  between two buffers in the channels above and below it. Four attempts
+  are recorded: the free `scan_mode` (84 to 55 pins), the long nets' global
+  route on M4 to M7 (second round), a third round that routed them again
+  (49 pins, hold -7.1 ps at FF), and a reroute of 138 such nets bound to M6
+  and M7, whose guides crossed the classifier on M7 and whose detailed
+  route did not converge (41,802 markers after its first step, 404 after
+  23, stopped). A route of the crossing alone on M7, with the pins' ends on
+  every layer, or buffer sites beside the vertical channel, is what would
+  remove them.
 - Flat timing (`scripts/flat_timing.sh`) on the top's second round with
   the signed-off partitions: setup -30.1 ps at SS (`bm_ptr_valid[3]` into
   the classifier's lane 3, whose register is clocked 76 ps before the flat
@@ -220,26 +223,36 @@ Open (each row of `signoff/pending` gives its figure and cause):
   (its map memories late), so the skew needs its memories on an earlier
   tap; three attempts are listed in `signoff/pending`.
 - The top's IR drop: the command places each hardened block's whole current
-  at one node at the block's centre (`tool:` row); tried again with
-  sign-off 1.6d on the second round, it read 6.95% at `u_slice3`'s centre
-  (with 13 VDD and 11 VSS pin shapes on M7 as the top's supply pins). `make
-  ir-split` stands in; its sum needs the top's full run.
-- B1 (`runs/layout_10.rst`): the route now keeps every net regular and
-  holds the clock nets, and both partitions' patches routed on their
-  signed-off databases; the layer comparison passes on both. The slice's
-  B1 sign-off passed `frozen`, `lvs`, `equiv`, `electrical`, `ir`, bench,
-  gate-level simulation and mutants, and failed on setup (-38.6 ps at SS
-  through two spares of the patch; the spare choice weighs distance alone),
-  on `nets_rerouted` (281 against the goal of 42: the router moved
-  neighbours of the patch), and on 16 corner-spacing markers (5 in `drc`)
-  outside the check's window, between moved neighbours and held clock nets.
-  The classifier's first B1 sign-off failed on `port_buffers` and on hold
-  (-17.8 ps at FF from `cfg_addr[3]`); its spares now read the ports' nets
-  behind their input buffers, and that second patch routed but was not
-  checked or signed off. The top's B1 GDS, B1's sign-off of the top, the
-  hand-off views of B1 and the release are still to come.
+  at one node at the block's centre (`tool:` row); with sign-off 1.6d on
+  the second round it reads 6.95% at `u_slice3`'s centre (with 13 VDD and
+  11 VSS pin shapes on M7 as the top's supply pins). `make ir-split` stands
+  in and passes on the recorded runs: the top's own cells with every
+  partition's power on its grid drop 0.628% (VDD) and 0.679% (VSS), and
+  the sum with the worst partition is 1.246% against 2.5%. The layout
+  metrics script's two `ir total` items read sign-off's top figure and
+  fail.
+- B1 (`runs/layout_10.rst`, `runs/layout_11.rst`): the route keeps every
+  net regular and holds the clock nets, and both partitions' patches route
+  on their signed-off databases; the layer comparison passes on both. The
+  spare choice now reads A0's slack at each patch's sink and gives tight
+  chains SLVT spares at the shortest wire, and the corner-spacing check
+  covers every wire that differs from A0's. B1's slice (the patch's second
+  route attempt, built in a separate work folder) gives SIGNOFF OPEN: setup
+  +2.6 ps at SS (-38.6 ps before), hold +12.0 ps at FF, no DRC marker,
+  and open on one corner-spacing marker against a held clock net and on
+  481 rerouted nets against the goal of 42; its third attempt, which frees
+  that clock net, was ended by the kernel for memory. B1's classifier (its
+  second edit, spares reading the ports' nets behind their buffers) passes
+  `port_buffers`, setup (+14.0 ps) and hold (+10.4 ps at FF), DRC and
+  every other check of its third route attempt but one corner-spacing
+  marker and the goal on rerouted nets (370 against 90); a fourth attempt
+  routed with no marker, and sign-off's routing check on it was ended by
+  the kernel (28.5 GB) and run again on its own (`runs/layout_11.rst`).
+  Its database was made with the spare choice of commit d564208, before
+  the timing-aware choice. B1's top reads A0's routed top against B1's
+  partition views; its sign-off ran with the slice views of `layout_10`.
+  The hand-off views of B1 and the release are still to come.
 - A new layout of the classifier with the flow of `layout_8` was not run.
-- The top's `levels` check waits for both partitions to pass.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the
   recorded figures of the latest full runs.
 
