@@ -160,7 +160,14 @@ regular wiring, which the router moves beside the patch. A fourth attempt freed 
 The kernel ended the routing check's tile at 28.5 GB
 (``Out of memory: Killed process 4288 (openroad.bin) ... anon-rss:28575480kB``),
 while B1's slice and top sign-offs ran beside it. The check was run again
-alone (``--only routing``, 1 thread): ROUTING_RESULT.
+alone (``--only routing``, 1 thread, 17 minutes)::
+
+  PASS  routing      6 of 6 items passed, 1014 s
+
+So every check of B1's classifier passes on its fourth attempt, across the
+two runs, but the goal on rerouted nets, which stays pending; no single run
+has given it SIGNOFF OPEN, and ``build/signoff/voq_classifier_b1`` holds
+the run whose routing check was ended.
 B1's views of the classifier were written from this database (mean clock
 insertion 316.7 ps at SS, against A0's 316.4 ps), and the layer comparison
 passed on it (36 layers, 11 metal or via layers differ, every other layer
@@ -243,3 +250,46 @@ Setup +2.6 ps at SS, hold +12.0 ps at FF, 62.1 mW on the workload, and
 mutants pass. The database lies in a work folder of its own, not in
 ``build/b1/flow``, so B1's views of the slice and the top's B1 GDS are
 still those of ``layout_10``'s patch.
+
+B1 of the top
+-------------
+
+``eco/b1_top.sh`` had copied A0's routed top database as B1's, and
+sign-off refused that as a frozen comparison (``error run: frozen.start is
+the final layout itself``). B1's top database is now read from A0's routed
+DEF against B1's partition abstracts (``eco/b1_top_db.tcl``), so that its
+partition masters are B1's, and the GDS is merged with B1's partition GDS
+as before. ``frozen`` then passed 9 of 9 items and ``routing`` 6 of 6 in a
+partial run. The full run (``signoff run signoff/voq_writer_b1.toml -j 6
+--record``, 84 minutes) took the classifier's fourth attempt and the
+slice's views and GDS of ``layout_10``::
+
+  OPEN  electrical   7 of 13 items passed, 112 s
+  OPEN  ir           0 of 2 items passed, 1021 s
+  FAIL  drc          3 of 4 items passed, 5060 s
+        fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (176.35, 58.94) in voq_writer, (191.26, 56.37) in voq_writer; stock blocks have none
+  OPEN  levels       0 of 2 items passed, 0 s
+  SIGNOFF FAIL voq_writer_b1 (not signed off): 26 passed; failed: drc; open: ir, electrical, levels
+
+Setup +8.1 ps at SS and hold +1.5 ps at FF, 257.6 mW on B1's workload.
+The two DRC markers lie in ``u_slice3``, in the GDS of ``layout_10``'s
+slice patch, whose own sign-off had five of that rule; the timing-aware
+patch has none, and taking its views and GDS into the top is the next
+run. The row is on the pending list with that reason. The layer
+comparison of the top's B1 GDS was stopped for memory and not run again.
+
+What was not run
+----------------
+
+- The top's slew reroute past step 23, its check and sign-off.
+- B1's slice views and GDS from the timing-aware patch, and B1's top on
+  them; the slice's third route attempt (ended by the kernel).
+- A single sign-off run of B1's classifier with every check.
+- The classifier's B1 edit with the timing-aware spare choice (its
+  database was made with the choice of commit ``d564208``).
+- The layer comparison of the top's B1 GDS, the hand-off views and the
+  release.
+
+Picture: ``voq_classifier_b1_layout_11_routed.png`` (B1's classifier, fourth
+route attempt). The top's database is the one pictured in
+``voq_writer_layout_10_eco_round2.png``.

@@ -84,3 +84,20 @@ voq_writer,setup_slack_ns,0.007127
 voq_writer,synth_cells,10959
 voq_writer,timed_endpoints,16932
 voq_writer,wire_length_um,397204
+voq_writer_b1,bench_cycles,7244
+voq_writer_b1,bench_starts_per_cycle,3.9943
+voq_writer_b1,bench_steady_end_ns,7535
+voq_writer_b1,bench_steady_start_ns,4693.8
+voq_writer_b1,cell_area_um2,2408.97
+voq_writer_b1,core_area_um2,95104.1
+voq_writer_b1,die_area_um2,96579
+voq_writer_b1,excepted_endpoints,348
+voq_writer_b1,exceptions,14
+voq_writer_b1,hold_slack_ns,0.001547
+voq_writer_b1,max_delays_ns,1.25
+voq_writer_b1,period_ns,1.25
+voq_writer_b1,power_mw,257.635
+voq_writer_b1,setup_slack_ns,0.008087
+voq_writer_b1,synth_cells,10959
+voq_writer_b1,timed_endpoints,16932
+voq_writer_b1,wire_length_um,397204

@@ -78,3 +78,5 @@ layout_11,voq_writer,ECO round 2 full sign-off with --record (setup SS and hold 
 layout_11,voq_writer,reroute of 138 long nets on M6 and M7 (eco4 variant; stopped at step 23 with 404 router markers),,,,,404,,,,layout_11.rst
 layout_11,voq_classifier,B1 second edit route attempt 3 (sign-off; setup SS and hold FF),14.0,,10.4,,1,,,,layout_11.rst
 layout_11,voq_slice,B1 timing-aware patch route attempt 2 (sign-off timing and routing; setup SS and hold FF),2.6,,12.0,,1,,,,layout_11.rst
+layout_11,voq_classifier,B1 second edit route attempt 4 (sign-off; routing check run again alone),14.0,,10.4,,0,,,,layout_11.rst
+layout_11,voq_writer,B1 top on the classifier's attempt 4 and layout_10's slice patch (sign-off; setup SS and hold FF),8.1,,1.5,,2,,2409,,layout_11.rst

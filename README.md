@@ -11,7 +11,7 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 
 ![voq_writer, the second ECO round of layout_10](runs/voq_writer_layout_10_eco_round2.png)
 
-**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stands at SIGNOFF OPEN (`runs/layout_11.rst`): every check passes, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row, both on the pending list. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but one corner-spacing marker and the goal on rerouted nets, and B1's slice now meets setup.** The first two layout
+**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stands at SIGNOFF OPEN (`runs/layout_11.rst`): every check passes, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row, both on the pending list. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -88,21 +88,21 @@ Figures are from the runs named in the fourth column and in the column heads, al
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it) |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) |
 |---|---|---|---|---| --- |
 | core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps |
 | hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes |
 | starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions |
 | cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) |
 | utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) |
-| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | not run |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98% (layout metrics script); top not run |
+| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) |
 | clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row, `layout_10`) |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, no square missing a kind in any Vt (layout metrics script); top not run |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) |
 | coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% |
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW; top 286.4 mW in the partial run of `layout_9` (the `power` check passed on `layout_10`, figure not read) |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) |
 
 ## What is closed and what is open
 
@@ -246,12 +246,15 @@ Open (each row of `signoff/pending` gives its figure and cause):
   `port_buffers`, setup (+14.0 ps) and hold (+10.4 ps at FF), DRC and
   every other check of its third route attempt but one corner-spacing
   marker and the goal on rerouted nets (370 against 90); a fourth attempt
-  routed with no marker, and sign-off's routing check on it was ended by
-  the kernel (28.5 GB) and run again on its own (`runs/layout_11.rst`).
-  Its database was made with the spare choice of commit d564208, before
-  the timing-aware choice. B1's top reads A0's routed top against B1's
-  partition views; its sign-off ran with the slice views of `layout_10`.
-  The hand-off views of B1 and the release are still to come.
+  routed with no marker, and sign-off's routing check on it, ended by the
+  kernel (28.5 GB) in the full run, passed when run again on its own, so
+  every check passes on it across the two runs but the goal. Its database
+  was made with the spare choice of commit d564208, before the
+  timing-aware choice. B1's top reads A0's routed top against B1's
+  partition views; its sign-off (SIGNOFF FAIL) ran with the slice views
+  and GDS of `layout_10`, whose two M3 corner markers fail its `drc`, and
+  stands open on A0's slew pins, the IR `tool:` row and `levels`. The
+  hand-off views of B1 and the release are still to come.
 - A new layout of the classifier with the flow of `layout_8` was not run.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the
   recorded figures of the latest full runs.
