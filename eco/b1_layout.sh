@@ -53,14 +53,17 @@ if [ "$resume" = 1 ]; then
 else
   rm -f "$results/6_0_eco_partial.odb" "$objects/release.txt" "$objects/afresh.txt" "$objects/attempt_failed"
 fi
-for attempt in $(seq $first 6); do
+# B1_LAST_ATTEMPT (default 6) bounds the attempts; a resume past it stops here rather than finishing an older route
+last_attempt=${B1_LAST_ATTEMPT:-6}
+[ "$first" -le "$last_attempt" ] || { echo "attempt $first is past B1_LAST_ATTEMPT=$last_attempt"; exit 1; }
+for attempt in $(seq $first $last_attempt); do
   rm -f "$objects/attempt_failed"
   "${flow[@]}" orfs ORFS_TARGET=run ORFS_ARGS="RUN_SCRIPT=$PWD/flow/scripts/eco_route.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_route_$attempt $route_args" \
     && "${flow[@]}" orfs ORFS_TARGET=run ORFS_ARGS="RUN_SCRIPT=$PWD/eco/b1_check.tcl \
     RUN_LOG_NAME_STEM=6_0_eco_check_$attempt $route_args" \
     && break
-  [ $attempt -lt 6 ] && [ -f "$objects/attempt_failed" ] || { echo "B1 routing of $level failed"; exit 1; }
+  [ $attempt -lt $last_attempt ] && [ -f "$objects/attempt_failed" ] || { echo "B1 routing of $level failed"; exit 1; }
 done
 
 # the stock final report and GDS on it

@@ -111,7 +111,7 @@ ECO_CORNER_CHECK ?= $(if $(filter voq_slice,$(LEVEL)),0,1)
 # Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
 # eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
 # one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
-ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),5,$(if $(filter voq_writer,$(LEVEL)),2,1))
+ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),5,$(if $(filter voq_writer,$(LEVEL)),3,1))
 ECO_ROUND ?= 1
 ECO_FROM = $(if $(filter 1,$(ECO_ROUND)),../base,../eco)
 # at the top, nets whose pins span more than ECO_LONG_NET_UM get their global route on ECO_LONG_NET_LAYERS first
@@ -126,6 +126,16 @@ ECO_REROUTE_SLEW ?= 0
 # with ECO_LONG_NET_LAYERS=M6-M7 (layout_11): the guides crossed the classifier on M7, and the detailed route
 # stood at 404 markers after 23 steps
 ECO_REROUTE_ONLY ?= 0
+# ECO_REPEATERS=1 puts a repeater halfway along the routed wire of each long net whose loads see more than
+# ECO_REPEATER_SLEW ps at any corner and whose wire is at least ECO_REPEATER_MIN_UM long, and changes nothing
+# else (flow/scripts/eco_repair.tcl). At the top, 250 ps chose 138 nets, 133 of them over 140 um; 290 ps
+# leaves 30 ps below the 320 ps limit and chooses fewer, so that fewer nets are routed again
+# The top's third round is such a round (layout_12)
+ECO_REPEATERS ?= $(if $(and $(filter voq_writer,$(LEVEL)),$(filter 3,$(ECO_ROUND))),1,0)
+ECO_REPEATER_SLEW ?= 290
+ECO_REPEATER_MIN_UM ?= 100
+# nets whose loads have less hold slack (ps, at any corner) keep their wires
+ECO_REPEATER_HOLD ?= 50
 # the variant that a round writes; a later round reads the eco variant's previous round (ECO_FROM)
 ECO_VARIANT ?= eco
 ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLOCK_REACH) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
@@ -133,7 +143,8 @@ ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLO
 	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CHECK_THREADS=$(ECO_CHECK_THREADS) ECO_CORNER_CHECK=$(ECO_CORNER_CHECK) \
 	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_LONG_NET_LAYERS=$(ECO_LONG_NET_LAYERS) ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW) \
-	ECO_REROUTE_ONLY=$(ECO_REROUTE_ONLY)
+	ECO_REROUTE_ONLY=$(ECO_REROUTE_ONLY) ECO_REPEATERS=$(ECO_REPEATERS) ECO_REPEATER_SLEW=$(ECO_REPEATER_SLEW) \
+	ECO_REPEATER_MIN_UM=$(ECO_REPEATER_MIN_UM) ECO_REPEATER_HOLD=$(ECO_REPEATER_HOLD)
 # The route session gives the changed nets new guides and runs the router in its incremental mode over the
 # whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
 # routing to the next one

@@ -80,10 +80,11 @@ summary before
 # buffers, since none may stand over the classifier: 55 load pins stayed over the 320 ps limit at SS.
 # Tried as a third round (ECO_REROUTE_SLEW=250), it left 49 and cost 8.6 ps of hold at FF, so it is off by
 # default
-set reroute {}
-if { [info exists ::env(ECO_LONG_NET_UM)] && $::env(ECO_LONG_NET_UM) > 0
-     && [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) > 0 } {
-  set limit [expr { $::env(ECO_LONG_NET_UM) * $dbu }]
+# the long nets (pins spanning more than ECO_LONG_NET_UM) whose loads see more than the given slew (ps)
+# at any corner
+proc slow_long_nets { block threshold } {
+  set limit [expr { $::env(ECO_LONG_NET_UM) * [$block getDbUnitsPerMicron] }]
+  set found {}
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] == "CLOCK" || [$net getWire] == "NULL" } {
       continue
@@ -109,12 +110,18 @@ if { [info exists ::env(ECO_LONG_NET_UM)] && $::env(ECO_LONG_NET_UM) > 0
     }
     foreach load $loads {
       set pin [sta::find_pin $load]
-      if { $pin != "NULL" && [get_property $pin slew_max] > $::env(ECO_REROUTE_SLEW) } {
-        lappend reroute [$net getName]
+      if { $pin != "NULL" && [get_property $pin slew_max] > $threshold } {
+        lappend found [$net getName]
         break
       }
     }
   }
+  return $found
+}
+set reroute {}
+if { [info exists ::env(ECO_LONG_NET_UM)] && $::env(ECO_LONG_NET_UM) > 0
+     && [info exists ::env(ECO_REROUTE_SLEW)] && $::env(ECO_REROUTE_SLEW) > 0 } {
+  set reroute [slow_long_nets $block $::env(ECO_REROUTE_SLEW)]
   note "long nets with a load slew over $::env(ECO_REROUTE_SLEW) ps, routed again: [llength $reroute] [lrange $reroute 0 9]"
 }
 
@@ -127,6 +134,128 @@ foreach net [$block getNets] {
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# ECO_REPEATERS=1: a repeater on each long net whose loads see more than ECO_REPEATER_SLEW ps at any corner,
+# at the point of its routed wire halfway from the driver to the farthest load (flow/scripts/route_midpoint.py),
+# driving the loads behind that point; nothing else is repaired or moved. At the top, the 55 slew pins of
+# the second round sit on 48 nets from buffers in the channel above the classifier to buffers in the one
+# below it (or round a slice to the east edge's ports): no cell may stand over a partition, and the
+# partitions block M1 to M6, so each net runs 150 to 250 um round the classifier's west or east edge (the
+# halfway points lie at its edges), and the load's slew, 0.33 to 0.64 ns against 0.32, is the wire's own
+# RC, the same at every corner. A repeater there halves each wire
+set repeaters {}
+if { [info exists ::env(ECO_REPEATERS)] && $::env(ECO_REPEATERS) } {
+  set work [file join $::env(OBJECTS_DIR) eco]
+  file mkdir $work
+  set slow [slow_long_nets $block $::env(ECO_REPEATER_SLEW)]
+  if { [llength $slow] == 0 } {
+    utl::error FLW 890 "ECO_REPEATERS: no long net has a load slew over $::env(ECO_REPEATER_SLEW) ps"
+  }
+  # A repeater halves each wire's RC, so the path through it gets faster (tens of ps at FF), and a net
+  # whose loads have less than ECO_REPEATER_HOLD ps of hold slack keeps its wire: the top's worst hold path
+  # at FF (+1.5 ps) ends in a slice on the enq_ptr nets, some of which are among the long nets. The nets of
+  # the same loads' slew misses are then listed
+  set kept {}
+  set chosen {}
+  foreach name $slow {
+    set worst_hold INF
+    set worst_slew 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set hold [get_property $pin slack_min]
+      if { $hold != "INF" && ($worst_hold == "INF" || $hold < $worst_hold) } {
+        set worst_hold $hold
+      }
+      set worst_slew [expr { max($worst_slew, [get_property $pin slew_max]) }]
+    }
+    if { $worst_hold != "INF" && $worst_hold < $::env(ECO_REPEATER_HOLD) } {
+      lappend kept [format "%s (hold %.1f ps, slew %.0f ps)" $name $worst_hold $worst_slew]
+    } else {
+      lappend chosen $name
+    }
+  }
+  note "long nets with a load slew over $::env(ECO_REPEATER_SLEW) ps: [llength $slow]; kept for hold under\
+ $::env(ECO_REPEATER_HOLD) ps at a load: [llength $kept] [join $kept {, }]"
+  set slow $chosen
+  set requests [file join $work repeaters_requests.txt]
+  set out [open $requests w]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      puts $out "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  foreach name $slow {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      utl::error FLW 891 "ECO_REPEATERS: net $name has no driving cell"
+    }
+    set line [list net $name [[$driver getBBox] xCenter] [[$driver getBBox] yCenter]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend line "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[$iterm getBBox] xCenter] \
+          [[$iterm getBBox] yCenter]
+      }
+    }
+    puts $out [join $line]
+  }
+  close $out
+  set def [file join $work repeaters_from.def]
+  write_def $def
+  set points [file join $work repeaters.txt]
+  file delete $points
+  set python [expr { [info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3" }]
+  exec $python $::env(PROJECT_DIR)/flow/scripts/route_midpoint.py $def $requests $points 2>@1
+  file delete $def
+  set in [open $points]
+  set lines [split [string trim [read $in]] \n]
+  close $in
+  if { [llength $lines] != [llength $slow] } {
+    utl::error FLW 892 "ECO_REPEATERS: [llength $lines] points for [llength $slow] nets"
+  }
+  set prefix "repeater_r$::env(ECO_ROUND)"
+  set count 0
+  set short 0
+  foreach line $lines {
+    # split, not read as a Tcl list, which would take the backslashes of escaped names
+    set loads [lassign [split [string trim $line] " "] name x y half total]
+    # a short wire's slew is its driver's, which a repeater does not mend
+    if { $total < $::env(ECO_REPEATER_MIN_UM) } {
+      incr short
+      continue
+    }
+    set net [$block findNet $name]
+    set driver_master [[[$net getFirstOutput] getInst] getMaster]
+    # the driver's own buffer, or the strongest plain buffer that the long nets' drivers use
+    set master [expr { [string match BUF* [$driver_master getName]] ? $driver_master
+                       : [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] }]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+    set new_net [odb::dbNet_create $block net_${prefix}_$count]
+    $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach load $loads {
+      set iterm [$block findITerm $load]
+      if { $iterm == "NULL" } {
+        utl::error FLW 893 "ECO_REPEATERS: no pin $load on net $name"
+      }
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lappend repeaters [$buffer getName]
+    note [format "repeater %s on %s at (%.1f, %.1f), %.1f of %.1f um along its wire, drives %d loads: %s" \
+      [$buffer getName] $name [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] $half $total \
+      [llength $loads] [join [lrange $loads 0 3] {, }]]
+    incr count
+  }
+  global_connect
+  note "repeaters placed: $count; nets left out, whose wire is under $::env(ECO_REPEATER_MIN_UM) um: $short"
 }
 
 # ECO_REROUTE_ONLY=1 changes no cell: the long nets chosen above lose their wires, and the route session
@@ -156,6 +285,7 @@ if { [info exists ::env(ECO_REROUTE_ONLY)] && $::env(ECO_REROUTE_ONLY) } {
   exit
 }
 
+if { [llength $repeaters] == 0 } {
 # far clock sinks. The tree builder hung a few registers and leaf buffers up to 75 um from their branch
 # buffer (the classifier's lane 0 sideband registers beside its west pins, on a branch of a gate at the
 # lane's centre), and that one wire set their clock slew (335 ps at TT) and arrival. Sinks more than
@@ -324,6 +454,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap \
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 summary repaired
 
+} else {
+  # the repeaters' nets are estimated straight across the partitions, where their routes go round them,
+  # so these figures read the new paths too fast until the route
+  set replaced {}
+  estimate_parasitics -placement
+  summary "repeaters (estimated)"
+}
+
 # only new and resized cells move in legalization
 remove_fillers
 set moving {}
@@ -337,8 +475,9 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-# the repair's own buffers over a partition meet the same legalization
-if { [info exists ::env(DETOUR_LIMIT_UM)] } {
+# the repair's own buffers over a partition meet the same legalization. Repeaters stay where legalization
+# puts them, since their nets' estimate runs straight across the partitions
+if { [info exists ::env(DETOUR_LIMIT_UM)] && [llength $repeaters] == 0 } {
   set again [detour::replace $block $::env(DETOUR_LIMIT_UM)]
   if { [llength $again] > 0 } {
     detailed_placement
