@@ -6,8 +6,8 @@ its two partitions (four ``voq_slice`` and one ``voq_classifier``) inside
 it. It routes signals on M1 to M7 and takes its supply from the chip's grid
 on its M7 straps. Measured figures name the run that produced them. They
 come from the first layout pass (runs ``layout_1`` for the slice and
-``layout_2`` for the classifier and the top) and will change with the
-current closure pass. Timing and power rest on the SRAMs' typical-only
+``layout_2`` for the classifier and the top) where a table has no closure
+pass column, and from the closure pass runs that they name otherwise. Timing and power rest on the SRAMs' typical-only
 views, so they are estimates.
 
 Outline
@@ -24,22 +24,30 @@ rectangle with its origin at the lower left corner.
      - die, first pass as routed (um)
      - core, first pass (um)
      - die, closure pass plan (um)
+     - die, closure pass as routed (um)
    * - ``voq_writer``
      - 225.216 x 420.096 (``layout_2``)
      - 223.020 x 417.690
      - 228.288 x 424.128
+     - 227.712 x 424.128 (``layout_9`` to ``layout_12``)
    * - ``voq_slice``
      - 97.038 x 151.776 (``layout_1``)
      - 96.174 x 150.660
      - 100.548 x 151.776
+     - 100.764 x 151.776 (``layout_8``)
    * - ``voq_classifier``
      - 206.064 x 87.264 (``layout_2``)
      - 205.200 x 86.130
      - 126.252 x 91.296
+     - 126.252 x 91.296 (``layout_9``)
 
-The closure pass's outlines come from the same script on the current RTL
-and have not been routed yet. The hand-off LEF of the top gives the size
-and every pin of the revision that it was built from.
+The closure pass's outlines come from the same script on the current RTL;
+the last column is read from the routed top's partition instances. In the
+top, the classifier sits at (90.240, 166.464) um, the slices at x = 3.072
+and 115.776 um and y = 2.688 and 269.760 um, with 12 um channels between
+the rows and between the slices. The hand-off LEF of each level gives the
+size and every pin of the revision that it was built from. The pin
+positions below are still those of the first pass.
 
 Pins
 ----
@@ -113,19 +121,28 @@ centre.
    * - point
      - planned
      - first pass
+     - closure pass
    * - every flop and SRAM of every level
      - 480 to 580 ps (the plan aims the midpoint of early and late arrival at
        470 to 565 ps)
      - 335.3 to 746.8 ps, flat (``layout_2``), not met
+     - 424.7 to 560.8 ps flat on the top's second ECO round with the
+       signed-off partitions (``layout_10``): within 595 ps, skew 136.1 ps
+       against 100 ps, not met
    * - the top's own registers, mean
      - 518 ps
      - 584 ps at sign-off (``signoff_layout_2``), 628.1 ps flat
+     - not measured alone
    * - each slice's ``clk`` pin
      - 518 ps less the slice's mean insertion (245.8 ps in ``layout_1``)
      - the slices' sinks at 492.3 to 558.6 ps flat
+     - the slice's routed mean insertion is 240.2 ps (its view, ``layout_8``)
    * - the classifier's ``clk`` pin
      - 518 ps less its mean insertion (352.8 ps in ``layout_2``)
      - its sinks at 335.3 to 732.8 ps flat
+     - the classifier's routed mean insertion is 316.4 ps (its view,
+       ``layout_9``); its sinks spread from 424.7 ps (lane 0's mid
+       registers) to 560.8 ps (its map memories) flat
 
 The port budgets of the specification count from the mean arrival of the
 clock at the top's own registers, not from the pin. An ``ig_`` input, for
