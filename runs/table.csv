@@ -80,3 +80,6 @@ layout_11,voq_classifier,B1 second edit route attempt 3 (sign-off; setup SS and 
 layout_11,voq_slice,B1 timing-aware patch route attempt 2 (sign-off timing and routing; setup SS and hold FF),2.6,,12.0,,1,,,,layout_11.rst
 layout_11,voq_classifier,B1 second edit route attempt 4 (sign-off; routing check run again alone),14.0,,10.4,,0,,,,layout_11.rst
 layout_11,voq_writer,B1 top on the classifier's attempt 4 and layout_10's slice patch (sign-off; setup SS and hold FF),8.1,,1.5,,2,,2409,,layout_11.rst
+layout_12,voq_writer,ECO round 3 (111 repeaters) route: 5 attempts to 0 router markers (flow check; setup SS flow SDC and hold FF),-91.5,,0.4,,0,,,,layout_12.rst
+layout_12,voq_writer,ECO round 3 sign-off (-j 8 --record; timing reports read; routing check ended by the kernel at 41.1 GB),,,0.4,,,,,,layout_12.rst
+layout_12,voq_slice,B1 route attempts 3 to 7 from layout_11's second (each 0 router markers; 1 to 2 new corner markers in the check; attempt 8 ended by the kernel),,,,,1,,,,layout_12.rst

@@ -9,9 +9,9 @@ register-file banks, and requests service for the queues from the fabric
 scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 `voq_classifier` and the top `voq_writer`.
 
-![voq_writer, the second ECO round of layout_10](runs/voq_writer_layout_10_eco_round2.png)
+![voq_writer, the repeater round of layout_12](runs/voq_writer_layout_12_repeaters.png)
 
-**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stands at SIGNOFF OPEN (`runs/layout_11.rst`): every check passes, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row, both on the pending list. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
+**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stood at SIGNOFF OPEN on its second ECO round (`runs/layout_11.rst`): every check passed, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row. A third round (`runs/layout_12.rst`, commit 6086f09) put 111 repeaters halfway along the routed wires of the long nets round the classifier and took the slew pins at SS to 2 (worst 0.362 ns, listed pending), with hold at +0.4 ps at FF; its sign-off is not complete, since its routing check was ended by the kernel at 41 GB, so the top is not signed off on it. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -211,9 +211,18 @@ Open (each row of `signoff/pending` gives its figure and cause):
   (49 pins, hold -7.1 ps at FF), and a reroute of 138 such nets bound to M6
   and M7, whose guides crossed the classifier on M7 and whose detailed
   route did not converge (41,802 markers after its first step, 404 after
-  23, stopped). A route of the crossing alone on M7, with the pins' ends on
-  every layer, or buffer sites beside the vertical channel, is what would
-  remove them.
+  23, stopped). The fifth (`runs/layout_12.rst`) is the ECO's repeater
+  round (`ECO_REPEATERS`, now the top's third round): a buffer halfway
+  along each long net's routed wire whose loads saw over 290 ps, 111 in
+  all at the classifier's edges and in the channels, routed with no router
+  marker in five attempts. Sign-off's timing reports on it show 2 slew pins
+  at SS (`place6651/Y` 0.362 ns, `_18263_/A1` 0.327 ns, nets that were
+  under the round's threshold before it) and hold +0.4 ps at FF, but its
+  routing check, and the project's whole-die corner check before it, were
+  ended by the kernel for memory (41.1 and 33.8 GB, where the second
+  round's check had passed), so the round is not signed off, and the
+  cause of that memory growth is not yet found. The second round's
+  databases are kept beside it (`eco_layout11`).
 - Flat timing (`scripts/flat_timing.sh`) on the top's second round with
   the signed-off partitions: setup -30.1 ps at SS (`bm_ptr_valid[3]` into
   the classifier's lane 3, whose register is clocked 76 ps before the flat
@@ -250,11 +259,21 @@ Open (each row of `signoff/pending` gives its figure and cause):
   kernel (28.5 GB) in the full run, passed when run again on its own, so
   every check passes on it across the two runs but the goal. Its database
   was made with the spare choice of commit d564208, before the
-  timing-aware choice. B1's top reads A0's routed top against B1's
+  timing-aware choice; the current scripts choose three other spares and
+  also name one A0 register (`runs/layout_12.rst`), so `make b1-layout`
+  now builds a classifier patch that has not been routed or signed off.
+  B1's slice route was taken up again in `runs/layout_12.rst`: attempts 3
+  to 7 each routed with no router marker and left one or two new
+  corner-spacing markers in the project's check, and the eighth was ended
+  by the kernel for memory, so its signed-off figures stay those of the
+  second attempt. B1's top reads A0's routed top against B1's
   partition views; its sign-off (SIGNOFF FAIL) ran with the slice views
   and GDS of `layout_10`, whose two M3 corner markers fail its `drc`, and
-  stands open on A0's slew pins, the IR `tool:` row and `levels`. The
-  hand-off views of B1 and the release are still to come.
+  stands open on A0's slew pins, the IR `tool:` row and `levels`, and was
+  not run again on the top's repeater round.
+- Hand-off views (`make handoff`): A0's views of both partitions and B1's
+  classifier were written in `runs/layout_12.rst`; the top's views, B1's
+  slice and top, and release 1.0 are still to come.
 - A new layout of the classifier with the flow of `layout_8` was not run.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the
   recorded figures of the latest full runs.
