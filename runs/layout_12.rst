@@ -144,84 +144,30 @@ ended twice, so the route was finished with ``ECO_CORNER_CHECK=0``. Both
 point at something in this database that the router's reading of the
 design multiplies; it was not traced in this session.
 
-The checks that had ended when this record was written: lock, design,
+The run's other checks, as they ended::
+
+  PASS  slack        30 of 30 items passed, 4661 s
+  FAIL  electrical   11 of 13 items passed, 4661 s
+        fail slew/func/SS: 2 pins over; worst place6651/Y 0.362 ns (at most 0.32), _18263_/A1 0.327 ns (at most 0.32)
+        fail slew/shift/SS: 2 pins over; worst place6651/Y 0.362 ns (at most 0.32), _18263_/A1 0.327 ns (at most 0.32)
+  OPEN  ir           0 of 2 items passed, 4880 s
+        fail drop/VDD: 6.9496 % (at most 1.5), 48.6 mV at u_slice3 (166.158, 82.827)
+  FAIL  drc          3 of 5 items passed, 4935 s
+        fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (107.74, 260.34) in voq_writer
+        fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (115.55, 155.53) in voq_writer, (115.55, 155.51) in voq_writer
+
+Setup at SS passes in both modes (``slack`` 30 of 30), and lock, design,
 bench (16 of 16), coverage, mutants, gatesim (24 of 24), size, equiv,
-rtl, structure, crossings, placement, grid, LVS, power and macros passed;
-routing ended in the error above. The run's remaining checks (IR drop,
-DRC windows, the slow corner's func timing and the rest) were still
-running.
-
-B1's slice
-----------
-
-B1's slice route was taken up from ``layout_11``'s second attempt
-(``eco/b1_layout.sh`` with ``B1_RESUME=1``, 4 threads, now in
-``build/b1/flow/voq_slice``). Each attempt routes afresh the nets of the
-previous check's corner-spacing markers and frees their clock nets:
-
-.. list-table:: B1's slice, route attempts 3 to 8
-   :header-rows: 1
-
-   * - attempt
-     - markers after the incremental step
-     - router markers at the end
-     - new corner-spacing markers in ``eco/b1_check.tcl``
-   * - 3
-     - 16
-     - 0
-     - 2
-   * - 4
-     - 8
-     - 0
-     - 1 (``net12096`` and ``net12098``)
-   * - 5
-     - 32
-     - 0
-     - 2 (``net12096`` again, and ``clknet_leaf_273_clk_regs``)
-   * - 6
-     - 8
-     - 0
-     - 1 (``clknet_3_3__leaf_g_bank[1].u_bank.deferred_clk`` and
-       ``net12096``)
-   * - 7
-     - 4
-     - 0
-     - 1 (``clknet_leaf_273_clk_regs`` and ``net9927`` at 58.086, 66.862 um)
-   * - 8
-     - not reached
-     - ended by the kernel for memory beside the top's check
-     - not run
-
-``eco/b1_layout.sh`` now takes ``B1_LAST_ATTEMPT`` (default 6) and stops,
-rather than finishing an older route, when a resume starts past it. The
-router reports none of these markers; each attempt clears the last one and
-leaves one or two beside other nets, so the attempts do not converge. The
-signed-off figures of B1's slice stay those of ``layout_11`` (the second
-attempt's database), and its views were not written again. B1's top was
-not run again.
-
-B1's classifier: the edit session alone was run again with the current
-spare choice (commit ``bc665f7``) on a copy of its B1 netlist. It picks 38
-cells where the signed-off database (made with commit ``d564208``) used
-37: ``spare_3_NAND2x1_SL_0``, ``spare_3_INVx1_SL_1`` and
-``spare_9_AOI21x1_L_0`` in place of ``spare_3_NAND2x1_L_1``,
-``spare_2_INVx1_R_1`` and ``spare_10_AOI21x1_L_0``, and it also names
-``u_registers.cfg_rdata[0]$_SDFF_PN0_``. So ``make b1-layout`` builds a
-different classifier patch from the one that sign-off read, which has not
-been routed.
-
-Hand-off views
---------------
-
-``flow/scripts/handoff.sh`` (two threads, each corner and mode in a
-session of its own) wrote A0's views of both partitions into
-``build/handoff/a0/voq_slice`` and ``build/handoff/a0/voq_classifier``,
-and B1's classifier into ``build/handoff/b1/voq_classifier``: GDS, LEF,
-netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode. The
-slice's first rising-edge arc reads 347.4, 256.2 and 205.3 ps at SS, TT
-and FF, so each view keeps its own corner's clock to output. The three
-SPEF files of a level are alike, since the kit has one set of extraction
-rules. The top's views wait for its final database.
+rtl, structure, crossings, placement, grid, LVS, power, macros,
+parasitics and corners pass. The slew row had been taken off the pending
+list before the run, in the expectation that the round would clear it,
+and put back with the two pins while the run went on, so the run reads
+the slew items as plain failures. The IR-drop ``tool:`` row, tried again
+with signoff 1.6d, reads as before (6.95% at ``u_slice3``'s centre). The
+three DRC markers sit at the channels' corners beside the slices; the
+project's corner check, which the kernel had ended, would have been the
+place to find the M3 one. The session's work was landed before the run's
+last checks and its verdict line.
 
 What is left
 ------------

@@ -11,7 +11,7 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 
 ![voq_writer, the repeater round of layout_12](runs/voq_writer_layout_12_repeaters.png)
 
-**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stood at SIGNOFF OPEN on its second ECO round (`runs/layout_11.rst`): every check passed, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row. A third round (`runs/layout_12.rst`, commit 6086f09) put 111 repeaters halfway along the routed wires of the long nets round the classifier and took the slew pins at SS to 2 (worst 0.362 ns, listed pending), with hold at +0.4 ps at FF; its sign-off is not complete, since its routing check was ended by the kernel at 41 GB, so the top is not signed off on it. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
+**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stood at SIGNOFF OPEN on its second ECO round (`runs/layout_11.rst`): every check passed, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row. A third round (`runs/layout_12.rst`, commit 6086f09) put 111 repeaters halfway along the routed wires of the long nets round the classifier and took the slew pins at SS to 2 (worst 0.362 ns, listed pending), with setup met at SS and hold at +0.4 ps at FF; its sign-off run found 3 new DRC markers at the channels' corners (listed pending) and its routing check was ended by the kernel at 41 GB, so the top is not signed off on it. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
 passes routed every level to GDS and ran `signoff run` on each in full
 (`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
 failed on timing, clocks, IR drop and the unbuffered scan enable. The
@@ -217,7 +217,8 @@ Open (each row of `signoff/pending` gives its figure and cause):
   all at the classifier's edges and in the channels, routed with no router
   marker in five attempts. Sign-off's timing reports on it show 2 slew pins
   at SS (`place6651/Y` 0.362 ns, `_18263_/A1` 0.327 ns, nets that were
-  under the round's threshold before it) and hold +0.4 ps at FF, but its
+  under the round's threshold before it), setup met at SS, hold +0.4 ps at
+  FF and 3 new DRC markers (M3.S.6 and M5.S.2, pending), and its
   routing check, and the project's whole-die corner check before it, were
   ended by the kernel for memory (41.1 and 33.8 GB, where the second
   round's check had passed), so the round is not signed off, and the
