@@ -176,7 +176,8 @@ accepts a transfer while the logic behind it is in reset.
        returns and the request credits loaded
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - none beyond the synchronizer
+     - four ``ring_clk`` cycles before the ring master's first frame
+       (interface manual, *Resets*)
 
 The map survives a reset and is undefined after power-up, so every map word
 must be written over the ring before traffic starts. The reset behaviour in
@@ -223,7 +224,9 @@ tester controls both resets directly; it holds both high (inactive) for the
 whole shift and drives them only in capture, with ``scan_en`` low. The
 ``shift`` SDCs state this by case analysis on ``rst_n`` and ``ring_rst_n``,
 and the scan shift simulation (``scripts/scan_shift.py``) shifts with both
-held high. Every flop is an ``SDFHx*`` with only
+held high. The ``func`` SDCs hold ``scan_mode`` at 0, so the paths from both
+resets through the bypass, which the tester drives in capture, are timed in
+neither mode. Every flop is an ``SDFHx*`` with only
 a ``QN`` output, and the lengths and inversions below are traced through the
 routed netlists of the first pass (``layout_1`` for the slices, ``layout_2``
 for the rest).

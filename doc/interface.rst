@@ -328,16 +328,18 @@ the pointer that the lane's next cell will use. Pointers are taken from
 ``bm_ptr`` in the order received (``bm_ptr_valid`` and ``bm_ptr_ready`` both
 1). The first cell after a reset uses the first pointer received. A lane
 holds at most four pointers and drops ``ig_ready`` while it has fewer than
-the cells in flight need.
+the cells in flight need. ``ig_valid`` and ``bm_ptr_valid`` may fall before
+the transfer.
 
 A packet starts on a cell with sideband bit 12 and ends on a cell with bit 13
 (both on a single-cell packet). On the start the lane reads its copy of the
 map at word ``dest[8:1]``. The VOQ is ``{entry[8:0], class}``. When the end
 cell is accepted, the lane queues the enqueue ``{VOQ, first-cell pointer}``,
-so that no packet is requested before its last cell is written. A cell that
-arrives between an end and the next start is written to the packet buffer
-and never enqueued. A start that arrives before the open packet's end begins
-a new packet, and the open packet is never enqueued.
+so that no packet is requested before its last cell is written. A lane is
+outside a packet after a reset. A cell that arrives outside a packet, before
+the lane's first start or between an end and the next start, is written to
+the packet buffer and never enqueued. A start that arrives before the open
+packet's end begins a new packet, and the open packet is never enqueued.
 
 ``pb_link_valid`` writes a packet-link field of the packet buffer, indexed by
 ``pb_link_addr``. It never changes a next pointer written by ``pb_wr_next``.
@@ -393,6 +395,8 @@ head and tail with no link write.
      - each source's packets stay in order; the order between sources is free
    * - an enqueue and a grant to one queue, same cycle
      - the grant is applied first, so a grant that empties the queue starts a new chain at the first enqueued packet
+   * - an enqueue and a grant to one queue, in different cycles
+     - the order is free
    * - a grant that empties a queue
      - pending 0, empty; the next enqueue makes no link write
    * - a grant that exceeds the requested packets
@@ -497,10 +501,14 @@ request with a response frame (hop count 0, response 1, write as received,
 error as found) carrying the address and either the read data or the written
 data. Core-domain accesses cross to ``clk`` through a four-phase request and
 acknowledge handshake, and the response leaves only after the handshake has
-completed. A frame that arrives while the node is still busy is dropped.
-A core-domain access answers with error status if the ring domain sees
-``rst_n`` low when the request is decoded or at any time before the handshake
-completes. An access that completed before then answers normally. A write to
+completed. Once the node has taken a frame, a frame whose first byte arrives
+before the cycle in which the node sends byte 5 of its own output frame is
+dropped whole. A core-domain access answers with error status if the ring
+domain sees ``rst_n`` low when the request is decoded or at any time before
+the handshake completes. An access that completed before then answers
+normally. Whatever a write's answer, a core reset leaves every core register
+at its reset value. A ``MAP_COMMIT`` that meets a core reset leaves its word
+either as before or as written, alike in all four copies. A write to
 ``RING_ID`` or ``RING_STATUS`` writes nothing and answers without error,
 echoing the written data.
 
@@ -533,7 +541,7 @@ reads 0 and writes nothing.
    * - 0x0100
      - ``TOP_STATUS``
      - core
-     - [3:0] slice ``s`` holds a request not yet sent (RO); [4] ``GRANT_LANE_ERROR`` (write 1 to clear)
+     - [3:0] a request of slice ``s`` waits in the top's input stage or request FIFO (RO); [4] ``GRANT_LANE_ERROR`` (write 1 to clear)
    * - 0x1000
      - ``CLS_STATUS``
      - core
@@ -606,19 +614,25 @@ Resets
 ------
 
 ``rst_n`` resets the core domain of every level and ``ring_rst_n`` the ring
-node alone. Each asserts and releases through a synchronizer. While its port reset is
-asserted, a partition ignores ``cfg_valid`` and gives no ``cfg_ack``. The
-ring side sees the core reset released through its own synchronizer, at least
-two ``ring_clk`` cycles later, so no ring access reaches a partition before
-its port reset has ended. A handshake
+node alone. Each asserts and releases through a synchronizer, which takes a
+reset edge at the first or the second rising edge of its clock. Cycles after a
+reset edge are counted in that reset's clock, and cycle 1 ends at the first
+rising edge after the reset edge. The slice ignores ``cfg_valid`` and gives no
+``cfg_ack`` while its port reset is asserted, and the classifier while its
+logic reset is asserted. The ring side sees the core reset released through
+its own synchronizer, at least two ``ring_clk`` cycles later, so no ring
+access reaches a partition before its port reset has ended. A handshake
 output (``ig_ready``, ``bm_ptr_ready``) is forced low one cycle before the
 logic behind it enters reset and is released one cycle after that logic
 leaves it. Because ``rst_n`` is synchronized, a transfer can still complete in
 the first three ``clk`` cycles after ``rst_n`` falls, and none completes after
-that until the reset is released. From the fifth ``clk`` cycle after
-``rst_n`` falls no valid output is high, and from the fifth ``ring_clk`` cycle
-after ``ring_rst_n`` falls ``ring_out_valid`` is low. A lane holds at most
-four pointers that no accepted cell has used yet. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
+that until the reset is released. From the sixth ``clk`` cycle after
+``rst_n`` falls no valid output is high, and from the sixth ``ring_clk`` cycle
+after ``ring_rst_n`` falls ``ring_out_valid`` is low. A frame whose first byte
+arrives in the first four ``ring_clk`` cycles after ``ring_rst_n`` rises may
+be dropped whole, so the ring master sends its first frame after them. A
+lane holds at most four pointers that no accepted cell has used yet.
+``rst_n`` must stay low for at least 32 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. After ``rst_n`` the
 slices sweep their 128 rows (128 cycles) and only then return enqueue and
 request credits. A core reset alone drops every cell, enqueue, request and

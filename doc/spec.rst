@@ -82,6 +82,15 @@ free. The slice sends up to four link writes a cycle, keeps a 1,024-bit bitmap
 of queues with unrequested packets, and scans it in two stages to offer one
 queue a cycle for a request.
 
+A bank updates one queue a cycle. It takes every FIFO head for that queue
+together and the heads for its other queues in later cycles, so starts to
+different queues of one bank are taken at one a cycle between them. Four
+starts a cycle hold when the starts are spread over the slices' banks or
+repeat one queue. Otherwise a head that waits for its bank holds back the
+later enqueues of its source, so random queues of a single slice lose starts
+to bank conflicts, and four lanes sending to four queues of one bank get one
+start a cycle between them.
+
 **Requests and grants.** A request takes all of a queue's unrequested
 packets, up to 4,095, and carries the first packet it covers. The top holds
 an eight-entry request FIFO for each slice, sized to the slice's eight
@@ -262,7 +271,9 @@ them.
      - 4 ``ring_clk`` cycles
      - the ring node's frame buffers, its registers and the ring side of the
        handshake
-     - none; the core side completes and drops its acknowledge
+     - four ``ring_clk`` cycles before the ring master's first frame
+       (interface manual, *Resets*); the core side completes and drops its
+       acknowledge
 
 The core reset's minimum covers the two-stage synchronizer and the two
 reset stages of every level (four cycles), the ring domain's own synchronizer

@@ -104,6 +104,13 @@ on the partitions' Liberty views.
 | mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) |
 | power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) |
 
+The rate target of four packet starts a cycle, same-queue bursts included,
+holds for starts spread over the slices' banks or repeating one queue, as in
+the sustained workload (random queues over all four slices, with same-queue
+bursts). A bank updates one queue a cycle, so starts to different queues of
+one bank are taken at one a cycle between them, and random queues of a
+single slice lose starts to bank conflicts.
+
 ## What is closed and what is open
 
 Closed:
@@ -155,9 +162,11 @@ Closed in the closure pass (built and checked, not yet signed off):
   with a unit-bench case, a Murphi check and a top-bench run
   (`burst_grants`).
 - Flow SDCs (`constraints/*.flow.sdc`) that leave `scan_en` free, so that it
-  is buffered and the shift paths' hold is repaired; `rst_n`'s hold into its
-  synchronizer checked in every mode, and its asynchronous bound in the
-  shift SDCs; a buffer on every `scan_out`.
+  is buffered and the shift paths' hold is repaired; a buffer on every
+  `scan_out`. `rst_n` is timed into its synchronizer (its bound and its
+  hold) in `func` only. The shift SDCs hold `rst_n`, and at the top
+  `ring_rst_n`, at 1 by case analysis and bound nothing, so the scan-mode
+  reset bypass is timed in neither mode.
 - Spare sets in RVT, LVT and SLVT, and the layout metrics script judging
   each threshold.
 - The IR-drop split check (`make ir-split`, `scripts/ir_split.py`), the
