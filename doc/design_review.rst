@@ -198,16 +198,22 @@ Found during the work
      - A grant that G4 would place beside a waiting enqueue waits one cycle,
        once, and one grant behind it waits in a skid, so the burst takes the
        bank lane and enters the window, and the grants after it go to the
-       shared updater. A grant to an idle bank takes the shared updater
-       (G2), so a queue granted in every cycle no longer keeps the bank lane.
-       Beside a grant in every cycle a burst's heads wait zero cycles under
-       the conditions of the slice chapter's bound. A second burst to
-       another queue of the bank before a cycle without a grant still
-       waits, because such grants take the bank's read and write ports in
-       every cycle.
+       shared updater. A grant of 0 needs no update, a grant for a queue
+       with a grant-only update in E2 joins it, the shared updater reads
+       only a queue outside the window, and a result with a younger update
+       of its queue behind it is not written, so a grant stream to one queue
+       leaves the bank's ports to its enqueues. A scan offer that is not
+       placed stays in E1 and takes its bank on its turn. Only grants to
+       different queues of one bank in consecutive cycles can still take
+       the read port in every cycle, and the fabric scheduler sends none
+       (interface manual, section Grants). While it keeps that rule every
+       head is popped within 16 cycles and every waiting offer is placed
+       within 12, and a burst's heads beside a grant in every cycle wait
+       zero cycles under the conditions of the slice chapter's bound.
      - slice unit bench, burst beside a grant in every cycle to eight other
-       queues and to one; pipeline model (Murphi), the G4 rule and the bound
-       on waiting in every cycle
+       queues and to one; pipeline model (Murphi), the grant and scan rules,
+       the bound on waiting in every cycle and the bounds beside grants that
+       keep the rule
    * - 20
      - The plan turned the classifier's map SRAMs a quarter so that their
        16.7 um side took the strip's height. A quarter turn crosses the

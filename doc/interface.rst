@@ -351,11 +351,14 @@ Enqueue credits
 
 The classifier holds one credit counter for each lane and slice, limit
 ``ENQ_FIFO_DEPTH``. Every counter is zero after a core reset. A slice returns
-``ENQ_FIFO_DEPTH`` credits to each source once its state sweep ends, one a
-cycle on each ``credit_return`` bit, and then one for every entry that it
-pops. The top registers each enqueue and each credit return once, so an
-entry popped in cycle ``t`` can be spent again by the classifier in cycle
-``t+2`` and written into the slice FIFO in ``t+4``.
+``ENQ_FIFO_DEPTH`` credits to each source once its state sweep ends and one
+for every entry that it pops, one a cycle on each ``credit_return`` bit. The
+pop's credit leaves in the cycle of the pop, and an initial credit that meets
+it leaves a cycle later, so from the cycle after the sweep ends
+``credit_return[l]`` is 1 in every cycle until the last initial credit of
+source ``l`` has left. The top registers each enqueue and each credit return
+once, so an entry popped in cycle ``t`` can be spent again by the classifier
+in cycle ``t+2`` and written into the slice FIFO in ``t+4``.
 
 Queue state and its updates
 ---------------------------
@@ -474,6 +477,24 @@ Grants
 A grant on lane ``k`` goes to the slice ``fs_grant[40k+4 : 40k+3]``. The two
 lanes of one cycle name different slices. A slice takes one grant a cycle and
 never stalls it.
+
+The queues of a slice lie in eight banks, and the bank of a VOQ is
+``VOQ[7:5] ^ VOQ[2:0]`` (``dest[4:2] ^ class``). A grant for a queue with no
+update in flight in the slice needs a read of its bank, and that read port
+also serves the bank's enqueues and requests. The fabric scheduler therefore
+keeps this rule: it does not send one slice grants for two different queues
+of one bank in consecutive cycles. The rule allows grants for one queue in
+consecutive cycles and grants for queues of different banks, and a grant of
+0 does not count.
+
+While the fabric scheduler keeps the rule, a slice pops a queued enqueue of
+each bank in at least one of every four cycles, takes every enqueue within
+16 cycles of reaching its FIFO's head, and makes a request for a queue with
+packets not yet requested within the bound of its scan (*Slice pipeline*,
+sections Enqueue progress beside grants and Scan), so no ingress lane stops
+for the grants. A grant stream that breaks the rule is still placed in full
+and in order, but enqueues and requests of that bank of that slice can wait
+as long as such grants go on.
 
 Register ring
 -------------

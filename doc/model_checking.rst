@@ -80,15 +80,16 @@ The model ``pipeline.m`` follows the slice pipeline chapter (*Slice
 pipeline*) cycle by cycle. One rule is one clock cycle, and its parameters
 are the inputs of the cycle. It holds one bank with three queues (rows), two
 sources, each with its FIFO head register and the entries behind it, the
-grant register with ``grant_held`` and the grant skid, the bank lane and the
-shared updater through E1 to E4 with
-``deferred``, ``landed1``, ``landed2_word``, ``bank_data`` and
+grant register with ``grant_held`` and the grant skid, the scan offer held
+in E1 with its turn, the bank lane and the shared updater through E1 to E4
+with ``deferred``, ``landed1``, ``landed2_word``, ``bank_data`` and
 ``shared_e3_forward``, and the 1R1W macro, which returns the old word when a
-read and a write meet on one row at one edge. Grant placement (G1 to G4,
-with G2's shared updater and G4's one-cycle wait) with the test of a bank
-clear for the enqueue queue, scan placement (S1 to S4),
-both forwarding tables, the write port table and the update equations are
-modelled as written.
+read and a write meet on one row at one edge. Grant placement (G0 to G4,
+with the merge into a grant-only update in E2, the shared updater's reach and
+G4's one-cycle wait) with the test of a bank clear for the enqueue queue,
+scan placement (S1 to S5), the reads of both lanes outside the window, both
+forwarding tables, the write port table with the results that are not
+written, and the update equations are modelled as written.
 
 Three queues are the fewest that reach the bank clear test. With two, the
 grant or offer that G3 or S3 sends to the shared updater is the only queue
@@ -115,17 +116,22 @@ bank lane register holds the enqueue queue and the test always passes.
      - 4,095 packets
    * - grant count
      - 1, and 0 for the second queue while a run meets the conditions of
-       the bound on waiting (below)
-     - 0 to 16,383
+       the bound on waiting (below); two merged grants add up
+     - 0 to 16,383, and up to 32,766 merged
    * - input events per run
      - 5 (enqueues, scan offers and grants)
      - unbounded
    * - packets at the start
      - one requested packet in the third queue
      - none
+   * - ``scan_turn`` at the start
+     - free
+     - 0 after reset, either value later
 
 The third queue starts with one requested packet, so that a grant of it
-costs one input event instead of three. A sequential queue is kept beside the pipeline, with the packets of each
+costs one input event instead of three. The turn of a waiting offer starts
+free, because after a long run it can have either value, and a fixed start
+would need a second contention, beyond five events, to reach S4. A sequential queue is kept beside the pipeline, with the packets of each
 queue in order and the rules of the interface manual (grant, then request,
 then enqueues in ascending source order). In every cycle the model checks
 that the word each lane takes from forwarding or from the bank equals the
@@ -133,21 +139,25 @@ sequential queue's state, that the word computed by the equations equals the
 state after the update, that every request has the sequential count, head and
 head-valid bit, and that every link is written behind the queue's current
 tail and chains the same-cycle enqueues in ascending source order. It also
-checks that the bank issues one read a cycle at most, that the two lanes never
-hold one queue in E3, that ``deferred`` never has to keep two rows, that a
-shared result is never written while an older result of its queue waits in
-``deferred``, that an enqueue head is passed over for another source in one
-cycle at most outside the cycles in which G4 gives a grant the bank lane,
-that the bank holds the sequential state whenever the pipeline is empty, and
-that no FIFO entry waits behind an empty head register. After the last input
-every grant must be placed, every enqueue taken and every deferred write
-landed within 12 cycles.
+checks that the bank issues one read a cycle at most, that an update of
+either lane without a read always finds a forwarding source, that the two
+lanes never hold one queue in E3, that ``deferred`` never has to keep two
+rows, that a shared result is never written while an older result of its
+queue waits in ``deferred``, that an enqueue head is passed over for another
+source in one cycle at most outside the cycles in which G4 or S4 takes the
+bank, that the bank holds the sequential state whenever the pipeline is
+empty, and that no FIFO entry waits behind an empty head register. After the
+last input every grant must be placed, every enqueue taken, the held offer
+placed and every deferred write landed within 12 cycles.
 
-The wait of an enqueue head is checked in every cycle, G4 included, in two
-ways. G4 may give a grant the bank lane while a head waits only when that
-grant has already waited or the skid holds a grant. While a run meets the
-conditions of the slice chapter's bound on waiting, every head is popped in
-the first cycle in which it is valid. The model's run meets them while only
+The wait of an enqueue head is checked in every cycle, G4 included, in three
+ways. G4 may take the bank from a waiting head only when its grant has
+already waited, the skid holds a grant or an offer waits in the bank. While
+the run's grants keep the fabric scheduler's rule, the bank pops a head in
+at least one of every four cycles in which it has one, and a held offer
+waits at most 12 cycles. While a run meets the conditions of the slice
+chapter's bound for a burst beside grants, every head is popped in the first
+cycle in which it is valid. The model's run meets them while only
 the first queue is enqueued, once or twice in every cycle from its first
 enqueue to its last, a grant arrives in every cycle from the first grant on,
 no grant names the first queue, and no scan offer names another queue. The
@@ -168,52 +178,51 @@ Results
    * - model
      - states
      - rules fired
-     - time on two threads
+     - time
      - result
    * - ``messages.m``
      - 3,272,371
      - 24,913,500
-     - 72 s
+     - 72 s on two threads
      - no error
    * - ``pipeline.m``
-     - 927,463
-     - 3,040,237
-     - 184 s
+     - 2,293,844
+     - 6,787,160
+     - 250 s on three threads
      - no error
 
 Neither model found a counterexample to the protocol or to the pipeline
 chapter. With the cap of five input events the pipeline model reaches every
-placement rule (G1 to G4, S1 to S3), both outcomes of G2, G4's wait, G4's
-bank lane for a grant that has waited and for one beside a full skid, a grant
-that moves from the skid into the grant register, and, in a run that meets
-the conditions of the bound on waiting, a wait followed by G3 for the grant
-that waited, every forwarding source of both lanes, a
-deferred write that is later written and one that is dropped by a newer
-result, a capped request and a merge of both sources. It reaches G3 and S3
-while ``e2``, ``e3`` or ``e4`` holds a row other than the enqueue queue, G3
-and S3 while ``deferred`` holds the enqueue queue, and G4 and S4 where only
-the bank clear test fails. In the FIFOs it reaches a push behind the head, a
-head refilled from behind in the cycle of a push, and a push into the head
-register in the cycle in which the head is popped. It does not reach G3 with
-another row in ``e2`` to ``e4`` and the enqueue queue in ``deferred`` at
-once.
+placement rule: G0, G1 with the enqueue queue and G1 into a grant-only update
+of either lane, both outcomes of G2, G3 with the grant's queue and with the
+enqueue queue in the window, G4's wait, G4 taking the bank for the shared
+updater and for the bank lane, S1 to S3 for new and for waiting offers and
+beside a grant, S4 for the shared updater and for the bank lane, S5 and a
+contention lost to the heads. It reaches a shared update without a read, the
+shared updater taking a queue whose bank lane result is in ``e3`` or ``e4``,
+a bank clear for the enqueue queue only because the grant supersedes a
+shared result, bank lane and shared results that are not written, a shared
+update that forwards an unwritten ``shared_e4``, deferred writes that are
+loaded, written and dropped, and a bank that pops no head in two cycles in a
+row. A held offer waits up to three cycles. In the FIFOs it reaches a push
+behind the head, a head refilled from behind in the cycle of a push, and a
+push into the head register in the cycle in which the head is popped.
 
-Each check was seen to fail once on a planted fault. With the ``landed1_row``
-match removed from the bank lane's E2 compare, the pipeline model stops in the
-sixth cycle of a run of three enqueues, one scan offer and one grant, at a
-bank lane update that entered E1 without a read and finds no forwarding
-source. Its queue had left the window through a shared result written at the
-end of the fifth cycle, while the bank result beside it was deferred. With
-G4's wait removed, the model stops in the second cycle, where a grant to the
-second queue takes the bank lane from two heads of the first queue beside an
-empty skid, and with that check removed as well the bound on waiting stops
-it in the same cycle. With G2 sending every grant of an idle bank to the bank
-lane, the model stops in the fourth cycle of a run with a grant to the
-second queue in each of the first three cycles and an enqueue of the first
-queue in the second and third. The grant that waited for the first head
-still had its queue in the bank lane and took the lane from the next head. With
-the request FIFO one entry short of the credit limit, the request protocol
-model stops with a FIFO overflow.
+Each of these checks was seen to fail on a planted fault. With G4's wait
+removed, the pipeline model stops in the second cycle, where a grant takes
+the bank from a head beside an empty skid. With the ``landed1_row`` match
+removed from the bank lane's E2 compare, it stops in the sixth cycle at a
+bank lane update without a read that finds no forwarding source. With the
+match of an unwritten ``shared_e4`` removed from the shared updater's E2
+compare, or with the shared updater allowed to take a queue whose bank lane
+result in ``e3`` or ``e4`` is deferred, it stops in the fifth cycle at a
+shared update without a read that finds no source. With a bank lane result
+left unwritten while ``e2`` holds its row, it stops in the fifth cycle at a
+bank lane update without a read that finds no source. With the ``e4`` term
+removed from the bank clear test the model finds no error, as the terms of
+that test need more input events than a run has (below). With the request
+FIFO one entry short of the credit limit, the request protocol model stops
+with a FIFO overflow.
 
 Decisions
 ---------
@@ -227,18 +236,22 @@ settle them as follows.
   the head must name the first unrequested packet.
 * ``landed2_word`` has no valid bit or row. It is used only when the update
   matched ``landed1_row`` in E2, and the model holds it only then.
-* An enqueue head waits while G4 gives the bank lane to a grant, which it
-  does only to a grant that has already waited once or beside a full skid.
-  The slice chapter bounds the wait beside a grant in every cycle for one
-  same-queue burst in the bank, and the model checks that bound and the G4
-  rule in every cycle. A second burst to another queue of the bank while such
-  grants go on waits for a cycle without a grant, because the bank's read
-  port is then taken in every cycle.
+* An enqueue head waits while G4 takes the bank for a grant, which it does
+  only for a grant that has already waited once, beside a full skid or beside
+  an offer waiting in the bank, or while S4 takes it for a waiting offer. The
+  model checks that rule in every cycle, the slice chapter's bound for a
+  burst beside a grant in every cycle, and, while the grants keep the fabric
+  scheduler's rule, the bounds on a bank's pops and on a held offer. Grants
+  to different queues of the bank in consecutive cycles can take its read
+  port in every cycle, and the heads and offers that need it then wait for a
+  cycle without such a grant.
 * With one bank in the model, a scan offer in a cycle with a grant always
-  meets the grant's bank and is dropped (S4). A grant for another bank leaves
-  the offer's bank as in a cycle without a grant, except that S3 becomes S4,
-  which is the same as a cycle without the offer. The model therefore covers
-  an offer beside a grant for another bank without a second bank.
+  meets the grant's bank, and it is held (S5) unless the grant is placed by
+  G0 or G1. A grant for another bank leaves the offer's bank as in a cycle
+  without a grant, except that the shared updater goes to the grant unless
+  the offer has waited, which is the same as a cycle in which the offer is
+  held or placed by S4. The model therefore covers an offer beside a grant
+  for another bank without a second bank.
 * A push that finds the head popped and an entry behind it goes behind, and
   the oldest entry moves to the head in the same cycle, so the push never
   overtakes an entry.
@@ -254,14 +267,19 @@ What the models leave out
 The request protocol model has no packet pointers, link writes, request
 gate classes or enqueue credits, and it assumes that the scheduler and the
 block share ``rst_n``. The pipeline model has one bank, so it leaves out the
-shared updater's choice among banks and the scan's bitmap and rotating
-pointers. It has no sweep, reset, register access or request credits, no
+shared updater's choice among banks, a grant that takes its bank lane while
+an offer in another bank keeps the shared updater, and the scan's bitmap and
+rotating pointers, whose bound rests on the argument in the slice chapter's
+Scan section. It has no sweep, reset, register access or request credits, no
 grant of more than the requested packets (``GRANT_ERROR``), no grant of more
 than one packet. A run ends after five input events, so a same-queue burst is at most a few updates long and
 sustained bursts are covered only up to that length. A grant in every cycle
 lasts at most four cycles, so the bound on waiting is checked over the first
 cycles of a burst beside grants, where the grant waits and the skid fills,
-and the steady state after them rests on the argument in the slice chapter. Each term of the bank
+and the steady state after them rests on the argument in the slice chapter.
+For the same reason a run reaches a bank without a pop in two cycles in a row
+and an offer held for three, so the bounds of four and 12 cycles beside
+grants that keep the rule rest on that argument too. Each term of the bank
 clear test guards a case that needs six or seven input events to arise (a
 row other than the enqueue queue left in ``deferred``, or in ``e2`` to
 ``e4`` beside a shared update of the same stage, when a grant or an offer

@@ -31,8 +31,9 @@ Stages
      - Each bank selects one queue from the FIFO heads, the grant register
        and the scan offer, pops the merged heads and returns their credits in
        the same cycle. The shared updater takes at most one grant or scan
-       offer that the bank lanes leave. A read is issued at the end of
-       E1 for a queue outside the forwarding window.
+       offer that the bank lanes leave. A grant can instead join an update
+       of its queue that is in E2. A read is issued at the end of E1 for a
+       queue outside the forwarding window.
    * - E2
      - The macro drives the old word. It is registered into ``bank_data`` at
        the end of E2. The forwarding source of the update is chosen and
@@ -41,9 +42,10 @@ Stages
      - The update is computed from the forwarded word. Link writes, the
        request and the bitmap bit are formed.
    * - E4
-     - The bank write is chosen among the updates that wait for the port.
-       Link writes, the request and the bitmap update leave their registers.
-       The write lands at the end of E4.
+     - The bank write is chosen among the results that wait for the port,
+       leaving out a result that a younger update of its queue has taken by
+       forwarding. Link writes, the request and the bitmap update leave their
+       registers. The write lands at the end of E4.
 
 An enqueue therefore reaches its state and link writes five cycles after it is
 presented at the slice port. An update that enters E1 in cycle t issues its
@@ -123,18 +125,38 @@ The names below are those of the RTL. Bank registers exist once per bank.
    * - ``e2_grant_*``, ``e3_grant_*``, ``e2_scan_*``, ``e3_scan_*``
      - valid 0
      - the lane that carries the grant or the scan offer, and the count
+       (``e3_grant_count`` has 15 bits, for the sum of two grants)
+   * - ``e2_grant_only`` (bank)
+     - 0
+     - the bank lane update in E2 carries a grant and nothing else
+   * - ``shared_e2_read``
+     - none
+     - the shared updater in E2 read its bank
+   * - ``scan_waited``, ``scan_turn``
+     - 0
+     - the scan offer in E1 was not placed in the cycle before, and it takes
+       its bank from the heads at its next contention
    * - ``active``
      - cleared by the sweep
      - 1,024 bits, set for a queue with unrequested packets
-   * - ``scan_group_*``, ``scan_offer_*``, ``group_pointer``, ``bit_pointer``
-     - valid 0, pointers 0
-     - the two scan stages and their rotating pointers
+   * - ``scan_group_*``, ``scan_pointer``, ``same_group``
+     - valid 0
+     - the group stage of the scan, with the picked group's bit pointer
+   * - ``scan_offer_*``, ``offer_pointer``
+     - valid 0, pointer 0
+     - the offer, and the bit after it
+   * - ``group_pointer``, ``bit_pointer`` (32, one a group)
+     - 0
+     - the rotating pointers of the scan
    * - ``request_credits``
      - 0
      - request credits held, 0 to 8
-   * - ``sweep_row``, ``sweep_done``, ``initial_credits``
+   * - ``sweep_row``, ``sweep_done``
      - 0
-     - state sweep and the return of the first enqueue credits
+     - state sweep
+   * - ``initial_credits`` (source)
+     - 0
+     - enqueue credits of the first return still owed to the source
 
 The queue state word has these fields.
 
@@ -173,7 +195,10 @@ landed at the end of cycle t-1 or earlier. It misses the write that lands at
 the end of t (returned old), the write at the end of t+1, and every result that
 has not been written when it computes in t+2. These are exactly the registers
 ``landed2_word``, ``landed1``, ``e4``, ``shared_e4`` and ``deferred`` in cycle
-t+2, so forwarding covers those five and no more.
+t+2, so forwarding covers those five and no more. A result that is never
+written (section Bank write) always has a younger update of its queue behind
+it, so its queue stays in the window until the last result of that chain is
+written, and no update reads the queue meanwhile.
 
 Forwarding window
 -----------------
@@ -186,8 +211,8 @@ An update whose queue is in the window when it enters E1 issues no read. Its
 newest word will be found in ``e4``, ``shared_e4``, ``deferred``, ``landed1``
 or ``landed2_word`` when it computes, because every result leaves those
 registers only by a write that ``landed1`` and ``landed2_word`` then hold for
-two more cycles, or by being replaced by a newer result of the same queue. Any other
-update issues a read.
+two more cycles, or by being replaced by a newer result of the same queue. Any
+other update issues a read. This holds for both lanes.
 
 In E2 the bank lane compares its row with the registers as they will be in
 E3 and registers the first match in this order of priority:
@@ -222,12 +247,15 @@ never hold one queue in the same stage. An update without a read always finds
 a match. Selection in E3 is a one-hot choice among registers, so the loop from
 ``e4_word`` back to ``e4_word`` holds a select and the update arithmetic only.
 
-The shared updater always reads its bank, and it takes only a queue that no
-valid ``e2``, ``e3``, ``e4`` or ``deferred`` register of that bank holds. Its
-queue can then be newer than ``bank_data`` only through an earlier shared
-update, which is either its own result in ``shared_e4`` or a write of that
-bank at one of the two edges after the read. In E2 it compares its row and
-bank with these and registers its source in this order of priority:
+The shared updater forwards a bank lane result only from the write port. It
+therefore takes only a queue that is held by the bank lane nowhere out of
+that reach: not in ``e2`` or ``deferred``, and not in ``e3`` or ``e4`` beside
+a shared result of the same stage that is written, which would defer the lane
+result. Its queue can then be newer than ``bank_data`` only through an
+earlier shared update, in ``shared_e4`` whether or not it is written, or
+through a write of that bank at one of the two edges after the read. In E2 it
+compares its row and bank with these and registers its source in this order
+of priority:
 
 .. list-table:: Forwarding source of the shared updater (``shared_e3_source``)
    :header-rows: 1
@@ -239,14 +267,20 @@ bank with these and registers its source in this order of priority:
      - ``shared_e4`` word
      - ``shared_e3`` bank and row (valid)
    * - 2
+     - ``shared_e3_forward``, loaded with the ``shared_e4`` word
+     - ``shared_e4`` bank and row (valid)
+   * - 3
      - ``shared_e3_forward``, loaded with the write chosen in this cycle
      - that write, in the bank of ``shared_e2``
-   * - 3
+   * - 4
      - ``shared_e3_forward``, loaded with ``landed1_word``
      - ``landed1_row`` of that bank (valid)
-   * - 4
+   * - 5
      - ``bank_data`` of its bank
-     - no match
+     - no match, and a read was issued
+
+Like the bank lane, the shared updater reads only a queue outside the
+window, and an update without a read always finds a match.
 
 Enqueue selection
 -----------------
@@ -262,7 +296,8 @@ the first candidate at or after ``pick_pointer`` in the order 0, 1, 2, 3, 0.
 Its queue is the enqueue queue of the bank. Every candidate with the same
 queue is merged into the update and popped, and ``pick_pointer`` becomes the
 picked source plus one. Candidates for other queues of the bank stay in their
-FIFOs.
+FIFOs. In a cycle in which rule G4 or S4 takes the bank, no candidate is
+popped and ``pick_pointer`` keeps its value.
 
 A pop returns the source's credit on ``credit_return[l]`` in the same cycle,
 with no register between the FIFO and the port. The top registers it once, so
@@ -290,34 +325,51 @@ enqueue queue of bank ``b``. The first rule that applies is used.
    * - rule
      - condition
      - outcome
+   * - G0
+     - the count is 0
+     - placed with no update, since a grant of 0 changes nothing
    * - G1
      - ``Y`` exists and equals the grant's queue
      - merged into the bank lane, which pops its heads as usual
+   * - G1
+     - the update in E2 of the bank lane (``e2_grant_only``) or of the shared
+       updater in bank ``b`` carries only a grant, for the grant's queue
+     - the count is added to that update's count as it enters E3
    * - G2
      - bank ``b`` has no candidate
-     - the grant takes the shared updater and the read port when its queue
-       is in no valid ``e2``, ``e3``, ``e4`` or ``deferred`` register of
-       bank ``b``, and the bank lane alone otherwise
+     - the grant takes the shared updater when it may, and the bank lane
+       alone otherwise
    * - G3
-     - ``Y`` is in the window, the grant's queue is in no valid ``e2``,
-       ``e3``, ``e4`` or ``deferred`` register of bank ``b``, and the bank
-       is clear for ``Y`` (below)
-     - the grant takes the shared updater and the read port, and the bank
-       lane goes on with ``Y`` without a read
+     - the grant may take the shared updater, the bank is clear for ``Y``,
+       and ``Y`` or the grant's queue is in the window
+     - the grant takes the shared updater, and the bank lane goes on with
+       ``Y``
    * - G4
-     - otherwise, when the grant has not waited and the skid is empty
+     - otherwise, when the grant has not waited, the skid is empty and no
+       scan offer waits in bank ``b``
      - the grant waits one cycle in the grant register, and the bank lane
        serves ``Y`` as in a cycle without a grant
    * - G4
      - otherwise
-     - the grant takes the bank lane, no head of bank ``b`` is popped, and
-       ``pick_pointer`` keeps its value
+     - the grant takes the shared updater when it may and the bank lane
+       otherwise, no head of bank ``b`` is popped, and ``pick_pointer`` keeps
+       its value
 
-Bank ``b`` is clear for ``Y`` when ``deferred`` is empty or holds the row of
-``Y``, and each of ``e2``, ``e3`` and ``e4`` that holds another row has no
-shared update of bank ``b`` in the same stage (``shared_e2``, ``shared_e3``
-and ``shared_e4`` respectively). G2 needs no such test, because the bank lane
-is idle in that cycle and its E4 three cycles later meets no shared result.
+A grant may take the shared updater when no bank lane result of its queue is
+out of the shared updater's reach (section Forwarding window) and no scan
+offer waits in another bank, which keeps the shared updater for itself. The
+merge into E2 joins only an update that carries no enqueue or request, so no
+work of another cycle comes between the two grants.
+
+Bank ``b`` is clear for ``Y``, with a shared update of queue ``q`` started in
+the cycle, when ``deferred`` is empty or holds the row of ``Y``, and each of
+``e2``, ``e3`` and ``e4`` that holds another row has no written shared result
+of bank ``b`` in the same stage. A shared result counts as written in
+``shared_e4`` unless ``shared_e3`` or ``shared_e2`` holds its queue, in
+``shared_e3`` unless ``shared_e2`` holds its queue or ``q`` is its queue, and
+in ``shared_e2`` unless ``q`` is its queue. G2 needs no such test, because the
+bank lane is idle in that cycle and its E4 three cycles later meets no shared
+result.
 
 A grant that waits is placed by the same rules in the next cycle and cannot
 wait again (``grant_held``). A grant presented on ``grant_valid`` in cycle
@@ -325,11 +377,13 @@ wait again (``grant_held``). A grant presented on ``grant_valid`` in cycle
 of cycle ``t+3``. The skid fills only beside a grant that waits, and it is
 empty again after the first cycle in which no grant arrives.
 
-The scan offer is placed independently of the grant's rule, so that its
-placement does not wait for the grant's. It never uses a bank that holds the
-grant in E1, placed or waiting, and it uses the shared updater only in a
-cycle without a grant in E1. Let
-``b`` be the offer's bank and ``Y`` the enqueue queue of bank ``b``.
+The scan offer is placed beside the grant. Let ``b`` be the offer's bank and
+``Y`` the enqueue queue of bank ``b``. Bank ``b`` is free for the offer when
+the grant is in another bank or is placed by G0 or G1. The offer may take the
+shared updater when no bank lane result of its queue is out of the shared
+updater's reach, and either the grant is absent or placed by G0 or G1, or the
+offer has waited (``scan_waited``) and the grant is in another bank. The
+first rule that applies is used.
 
 .. list-table:: Scan placement
    :header-rows: 1
@@ -339,74 +393,98 @@ cycle without a grant in E1. Let
      - condition
      - outcome
    * - S1
-     - the grant is not in bank ``b``, and ``Y`` exists and equals the
-       offered queue
+     - bank ``b`` is free, and ``Y`` exists and equals the offered queue
      - merged into the bank lane
    * - S2
-     - the grant is not in bank ``b``, and bank ``b`` has no candidate
+     - bank ``b`` is free and has no candidate
      - the offer takes the bank lane alone
    * - S3
-     - there is no grant, ``Y`` exists and is in the window, the offered
-       queue is in no valid ``e2``, ``e3``, ``e4`` or ``deferred`` register
-       of bank ``b``, and the bank is clear for ``Y``
-     - the offer takes the shared updater and the read port
+     - bank ``b`` is free, the offer may take the shared updater, the bank
+       is clear for ``Y``, and ``Y`` or the offered queue is in the window
+     - the offer takes the shared updater
    * - S4
+     - the offer has waited, the grant is in another bank or is placed by G0
+       or by the merge into E2, bank ``b`` has a candidate, and
+       ``scan_turn`` is 1
+     - the offer takes the shared updater when it may and the bank lane
+       otherwise, no head of bank ``b`` is popped, and ``pick_pointer`` keeps
+       its value
+   * - S5
      - otherwise
-     - the offer is dropped and is made again by a later scan
+     - the offer stays in the offer register and both scan stages keep their
+       registers, so the same offer is placed by these rules in the next
+       cycle
 
-A bank issues at most one read a cycle. The bank lane reads when its queue is
-outside the window, and the shared updater reads in G2, G3 and S3, where the
-bank lane is idle or needs no read.
+A cycle in which the conditions of S4 hold but for ``scan_turn`` is a
+contention between the waiting offer and the heads of its bank.
+``scan_turn`` toggles at every contention, so a waiting offer takes its bank
+at its first or second contention, and the contention after that goes to the
+heads.
+
+A bank issues at most one read a cycle. The bank lane and the shared updater
+each read only a queue outside the window. Every rule that starts both in one
+bank (G3, S3) leaves ``Y`` or the other queue in the window, and G2, G4 and
+S4 start only one of the two in the bank.
 
 Enqueue progress beside grants
 ------------------------------
 
-G4 applies when the grant and ``Y`` both need the read port (``Y`` outside the
-window), when the grant's queue has a bank lane update in flight, or when the
-bank is not clear for ``Y``. A head of bank ``b`` loses a cycle to a grant
-only when G4 gives that grant the bank lane, that is, when the grant has
-already waited or the skid holds a grant. A grant that waits lets ``Y`` take
-the bank lane and enter the window, so in the next cycle G3 places it unless
-its own queue or the bank's ``deferred`` register stands in the way. During a
-same-queue burst neither does for a grant to a queue of the bank that has had
-no bank lane update in the last three cycles, and G2 and G3 give the shared
-updater to every grant of a queue that is not enqueued. A grant placed by G4
-during a burst puts its row into ``e2`` to ``e4``. No shared update starts in
-that cycle, so that row meets no shared result in E4, and the next grant of
-the bank can still be placed by G3 while ``Y`` stays in the window.
+A head of bank ``b`` that is a candidate waits while ``pick_pointer`` gives
+the bank lane to another source's enqueue queue, at most three times in a
+row, and in every cycle in which G4 or S4 takes the bank. G4 takes it only
+from a grant that has waited, beside a full skid or beside an offer that
+waits in bank ``b``, and only when the grant and ``Y`` both need the read
+port, the grant's queue is held by the bank lane, the bank is not clear for
+``Y``, or an offer that waits in another bank keeps the shared updater. S4
+takes it at most once in every two contentions.
 
-The bound on waiting is stated for a bank ``b`` that receives a grant in
-every cycle.
+A grant stream to one queue needs neither port after its first update. Every
+other grant joins the grant-only update in E2 that the grant before it
+started (G1), the others find the queue in the shared updater's window and
+read nothing, and a shared result with a younger update of its queue behind
+it is not written. A bank lane result with the lane's next update of its row
+behind it is not written either, so a burst leaves the write port free and
+``deferred`` is written out in the burst's first cycles. Grants of 0 need
+nothing. The read port of a bank is therefore taken by grants in consecutive
+cycles only by grants to different queues of that bank in consecutive cycles,
+which the fabric scheduler does not send (interface manual, section Grants).
 
-* For eight cycles before the run, the slice receives no grant and no queue
-  of bank ``b`` has an update (no enqueue, grant or scan offer, and the scan
-  offers only queues with unrequested packets). The run begins with its
-  first grant or its first enqueue of ``Y``.
-* From the first grant on, a grant arrives in every cycle, each for a queue
-  of bank ``b`` other than ``Y``. The grants may name one queue or many, with
-  any counts.
-* ``Y`` is the only queue of bank ``b`` that is enqueued, and the slice
-  receives at least one enqueue of ``Y`` in every cycle from the first to the
-  last.
+While the grants to the slice keep that rule, these bounds hold.
 
-Under these conditions every head of ``Y`` is popped in the first cycle in
-which it is valid, so it waits zero cycles, its credit returns in the cycle
-after the enqueue was presented, and each enqueue of ``Y`` reaches its state
-and link writes five cycles after it was presented, as without grants. Only
-a grant that meets the burst's first head waits, for one cycle, and when one
-does, every later grant is placed by G2 or G3 one cycle later than it would
-be without the skid.
+* A bank with a candidate pops a head in at least one of every four
+  consecutive cycles. Two grants take the bank in consecutive cycles only
+  when the first of them waited and the second was sent two cycles after it,
+  and a grant waits only in a cycle in which the bank lane serves ``Y``,
+  while no offer waits in the bank. Between two grants that take the bank,
+  a waiting offer takes it at most once, and only on its turn.
+* Every head is popped within 16 cycles of the cycle in which it becomes
+  valid, since ``pick_pointer`` passes over it at most three times.
+* A scan offer that is not placed in the cycle in which it enters E1 is
+  placed within the next 12 cycles. A waiting offer is kept from its bank
+  only by a grant in that bank that takes an update of its own, or that
+  merges with ``Y`` while the bank is not yet clear beside it. Such grants
+  in consecutive cycles name one queue, so every second one joins the update
+  in E2 or the bank clears within the pipeline's depth. In a cycle without
+  them the offer is placed or has a contention, and it wins its second
+  contention at the latest.
 
-Outside these conditions a head can still lose cycles to G4, and no
-placement with a bounded skid can prevent it. Grants for queues of one bank
-that arrive in every cycle, each for a queue outside the window, take that
-bank's read port in every cycle. A burst that starts in the bank needs a read
-for its first update as well, so only one burst can start there before the
-slice has a cycle without a grant, which empties the skid. The same holds for
-the write port when a burst ends while such grants go on, because the
-burst's last result stays in ``deferred`` until a cycle in which neither lane
-writes the bank, and the bank is not clear for a new enqueue queue until
-then.
+These bounds need ``sweep_done`` and no core reset. Grants to different
+queues of one bank in consecutive cycles can each need that bank's read
+port. The slice still places every such grant within its latency, and the
+heads and offers of that bank then wait as long as the grants need the
+port. A same-queue burst that is already in the window loses no cycle to
+them, since its updates read nothing.
+
+A burst beside grants in every cycle has a tighter bound. For eight cycles
+before the run the slice receives no grant and no queue of bank ``b`` has an
+update. From the first grant on, a grant arrives in every cycle, each for a
+queue of bank ``b`` other than ``Y``, and ``Y`` is the only queue of bank
+``b`` that is enqueued, at least once in every cycle from the first enqueue
+to the last. Then every head of ``Y`` is popped in the first cycle in which
+it is valid, its credit returns in the cycle after the enqueue was presented,
+and each enqueue of ``Y`` reaches its state and link writes five cycles after
+it was presented, as without grants. At most one grant, the one that meets
+the burst's first head, waits for a cycle.
 
 The update
 ----------
@@ -414,7 +492,10 @@ The update
 An update in E3 applies its grant, then its request, then its enqueues to the
 forwarded word, as the interface manual orders them. The following names are
 used. ``P`` and ``U`` are the old pending and unrequested counts, ``g`` is the
-grant count (0 without a grant) and ``k`` is the number of merged enqueues.
+grant count (0 without a grant, and the sum of both counts when a grant
+joined the update in E2) and ``k`` is the number of merged enqueues. Two
+grants applied together remove the same packets and set ``GRANT_ERROR`` in
+the same cases as the two applied one after the other.
 
 .. list-table:: Update equations
    :header-rows: 1
@@ -467,8 +548,16 @@ A grant with ``over`` sets ``GRANT_ERROR``.
 Bank write
 ----------
 
+A result is written unless a younger update of its queue has taken it by
+forwarding. A bank lane result in ``e4`` is not written while ``e3`` holds
+its row, and a shared result in ``shared_e4`` is not written while
+``shared_e3`` or ``shared_e2`` holds its bank and row. Each younger update
+finds the result in ``e4``, ``shared_e4`` or ``shared_e3_forward``, and the
+last result of such a chain is written.
+
 In E4 each bank chooses one write from three candidates, the shared result
-(``shared_e4`` in this bank), the bank result (``e4``) and ``deferred``.
+(``shared_e4`` in this bank, when it is written), the bank result (``e4``,
+when it is written) and ``deferred``.
 
 .. list-table:: Write port and deferred register
    :header-rows: 1
@@ -482,7 +571,7 @@ In E4 each bank chooses one write from three candidates, the shared result
      - bank result
    * - shared only
      - shared
-     - unchanged
+     - unchanged, or empty when ``e4`` holds its row
    * - bank, with ``deferred`` of the same row
      - bank
      - empty
@@ -497,30 +586,32 @@ In E4 each bank chooses one write from three candidates, the shared result
      - empty
 
 A deferred result is thus written in the first cycle in which neither lane
-needs the port, or is dropped when a newer result of its queue reaches E4,
+writes the bank, or is dropped when a newer result of its queue reaches E4,
 since that result was computed from it.
 
 When the shared and bank results meet, ``deferred`` is empty or holds the row
 of the bank result, so it never has to keep two entries. G3 and S3 start a
 shared update in cycle t only while the bank is clear for ``Y``, the bank
-lane's new update, and G2 starts one only in a cycle in which the bank lane
-is idle. A result is deferred only when it meets a shared result in
-E4. The bank results in ``e4``, ``e3`` and ``e2`` in cycle t reach E4 in
-cycles t, t+1 and t+2, beside the shared results then in ``shared_e4``,
-``shared_e3`` and ``shared_e2``, so only those of the row of ``Y`` can be
-deferred before cycle t+3. In cycle t+3 the new shared result meets the bank
-result of ``Y``, and ``deferred`` is empty or holds ``Y``.
+lane's new update, and G2, G4 and S4 start one only in a cycle in which the
+bank lane is idle. A result is deferred only when it meets a written shared
+result in E4. The bank results in ``e4``, ``e3`` and ``e2`` in cycle t reach
+E4 in cycles t, t+1 and t+2, beside the shared results then in
+``shared_e4``, ``shared_e3`` and ``shared_e2``, so only those of the row of
+``Y`` can be deferred before cycle t+3. A shared result of the queue started
+in cycle t is one stage behind ``shared_e3`` and two behind ``shared_e2``, so
+those results are not written when they hold that queue. In cycle t+3 the new
+shared result meets the bank result of ``Y``, and ``deferred`` is empty or
+holds ``Y``.
 
 A queue leaves the window only when its last result is written. That write is
-held in ``landed1`` and ``landed2_word`` for the next two cycles, so an update that
-reads the queue at the end of the cycle in which it left the window still
-finds it. ``landed1`` takes the write of each cycle (valid 0 when none), and
-``landed2_word`` takes ``landed1_word``.
+held in ``landed1`` and ``landed2_word`` for the next two cycles, so an update
+that reads the queue at the end of the cycle in which it left the window
+still finds it. ``landed1`` takes the write of each cycle (valid 0 when none),
+and ``landed2_word`` takes ``landed1_word``.
 
 During a sustained same-queue burst the bank lane holds the burst queue in
-every stage, so it never reads, and a grant for another queue of the bank is
-placed by G3. The burst result is then deferred for one cycle and dropped when
-the next burst result reaches E4.
+every stage, so it neither reads nor writes until the burst's last result,
+and a grant for another queue of the bank is placed by G3 beside it.
 
 Requests and the request gate
 -----------------------------
@@ -547,16 +638,43 @@ active bit of each result (at most one bank lane result and one shared result
 a cycle, in different queues). The scan treats the bitmap as 32 groups of 32
 queues, group ``i`` being queues ``32i`` to ``32i+31``.
 
-In the first stage the scan picks the first group at or after
-``group_pointer`` that has any bit set, registers it in ``scan_group_*`` and
+Each group has its own ``bit_pointer``. In the first stage the scan picks
+the first group at or after ``group_pointer`` that has any bit set, registers
+it in ``scan_group_*`` with that group's bit pointer in ``scan_pointer``, and
 sets ``group_pointer`` to that group plus one. In the second stage it picks
 the first set bit of the registered group, reading the bitmap as it stands,
-at or after ``bit_pointer``, registers the queue in ``scan_offer_*`` and sets
-``bit_pointer`` to that bit plus one. A group that has emptied in the
+at or after the group's pointer, registers the queue in ``scan_offer_*`` and
+that bit plus one in ``offer_pointer``. A group that has emptied in the
 meantime gives no offer. The offer enters E1 in the next cycle, so one queue
 is offered a cycle.
 
+``bit_pointer`` of the offered group is written from ``offer_pointer`` at the
+end of the cycle in which the offer is in E1, which keeps the 32 pointers off
+the second stage's path. The first stage therefore takes ``offer_pointer``
+for a group that the offer register holds, and the second stage starts at
+``offer_pointer`` instead of ``scan_pointer`` when it offered from the same
+group in the cycle before (``same_group``). An offer that E1 does not place
+(rule S5) stays in the offer register, and both stages keep their registers
+until it is placed.
+
 Both stages are idle until ``sweep_done`` is set.
+
+A queue whose active bit is written 1 at the end of cycle ``t`` is offered,
+entering E1, by cycle ``t`` + 1,026, plus every cycle in which the scan waits
+for an offer in E1 meanwhile. While the queue's bit is set, its group has a
+set bit, and the first stage picks the group within 32 of its own cycles
+after the previous pick, since ``group_pointer`` passes every other group at
+most once in between. Each offer from the group moves the group's pointer
+past the offered bit, so the bits between the pointer and the queue's bit are
+offered at most once each before it, and the queue is offered at the latest
+from the 32nd pick of its group, 1,024 cycles of the first stage after the
+bit is set. The bound needs only ``sweep_done``, because the bit stays set
+until a request is made. While the fabric scheduler keeps its grant rule,
+each offer waits in E1 for at most 12 cycles (section Enqueue progress
+beside grants). An offer that E1 places but the request gate refuses, for
+want of the credits its class needs, leaves the bit set, and the bound
+starts again. Stepping B1 changes the scan while the slice holds fewer than
+two request credits (specification, section Stepping B1).
 
 An offer can be stale, because the bitmap changes only in E4. A stale offer
 whose queue has no unrequested packet in E3 makes no request and leaves the
@@ -574,10 +692,17 @@ After ``logic_rst`` is released the slice writes the empty word to row
 ``sweep_row`` of all eight banks in every cycle, for rows 0 to 127, and
 clears the active bits of those eight queues. ``sweep_done`` is set at the
 end of the cycle that writes row 127. In the same cycle ``request_credits``
-loads 8. In the four cycles after that, ``credit_return`` is 1 for every
-source, returning ``ENQ_FIFO_DEPTH`` credits each. No enqueue can arrive
-before the first of these credits has been spent, so the first pop comes
-after the last of them. A new reset restarts the sweep from row 0.
+loads 8 and ``initial_credits`` loads ``ENQ_FIFO_DEPTH`` for every source.
+In each later cycle in which ``initial_credits[l]`` is not 0,
+``credit_return[l]`` is 1, and ``initial_credits[l]`` counts down unless the
+slice pops an entry of source ``l`` in that cycle, whose credit then takes
+the pulse. Each source thus receives exactly ``ENQ_FIFO_DEPTH`` initial
+credits and one for each entry popped, in ``ENQ_FIFO_DEPTH`` + ``p``
+consecutive cycles after the sweep, where ``p`` is its pops in that time. The
+first pop can come in the fifth of these cycles, because the first credit
+returned is spent and written into the FIFO within the four-cycle loop, so
+pops meet the initial return at depths above 4. A new reset restarts the
+sweep from row 0.
 
 Register block
 --------------

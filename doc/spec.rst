@@ -97,10 +97,14 @@ an eight-entry request FIFO for each slice, sized to the slice's eight
 request credits, and sends up to two requests a cycle with rotating priority.
 Grants return on two lanes that name different slices. A slice takes one
 grant a cycle and places it in E1 of the cycle after it arrives, or one or two
-cycles later. A grant that would take a bank lane from an enqueue waits there
-once, and one grant behind it waits in a skid, so that a same-queue burst
-beside a grant in every cycle to other queues of its bank loses no cycle
-(*Slice pipeline*, section Enqueue progress beside grants, gives the bound).
+cycles later. A grant of 0 needs no update, a grant for a queue with a
+grant-only update in E2 joins it, and a grant for a queue in flight needs no
+bank read. A grant that would take a bank lane from an enqueue waits there
+once, and one grant behind it waits in a skid. The fabric scheduler sends one
+slice no grants for two different queues of one bank in consecutive cycles
+(interface manual, section Grants), and while it keeps that rule every
+enqueue and every scan offer of the slice is served within a bound beside
+any grant stream (*Slice pipeline*, section Enqueue progress beside grants).
 
 **Register ring.** The ring node runs on ``ring_clk`` and converts seven-byte
 frames to accesses on the core-clock register bus through a four-phase
@@ -265,8 +269,9 @@ them.
      - 32 ``clk`` cycles
      - every core register of all levels, the core side of the ring
        handshake, enqueue and request credits (to zero)
-     - 128-cycle state sweep in each slice, then four cycles of enqueue
-       credit returns and the request credits loaded
+     - 128-cycle state sweep in each slice, then ``ENQ_FIFO_DEPTH``
+       enqueue credits to each source, one a cycle, each delayed a cycle by
+       a pop that meets it, and the request credits loaded
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring node's frame buffers, its registers and the ring side of the
@@ -416,8 +421,9 @@ interface manual (*Requests and request credits*, *Invalid map entry flag*).
      - with fewer than two credits the scan walks one group of 32 queues at
        a time, so every waiting class 6 or 7 queue is offered
      - ``credits_low`` and ``group_hold`` in ``u_scan``, bits 31, 0 and 1 of
-       ``group_bits`` forced while ``credits_low`` is set
-     - about 16 NAND2, NOR2, INV and AOI21 in each slice, no flop
+       ``group_bits`` forced and the walk started at ``offer_pointer`` while
+       ``credits_low`` is set
+     - about 17 NAND2, NOR2, INV and AOI21 in each slice, no flop
    * - invalid map entry flag (classifier)
      - a start whose map entry has bit 31 clear sets ``CLS_STATUS[0]``, and
        a write to ``CLS_STATUS`` clears it unless a start sets it in the same
@@ -439,37 +445,42 @@ NOR2 of the class bits' inverted flop outputs into a NAND2 with ``c[0]``.
 Nothing downstream of the AND3 changes.
 
 **Last-credit scan.** A queue that the gate refuses keeps its active bit.
-With one credit held, A0's scan would offer the refused queues of classes 0
-to 5 again and again, because the groups share one ``bit_pointer`` and each
-group's first set bit at or after it can be such a queue, and then no class
-6 or 7 queue would get the kept credit. B1 sets ``credits_low`` while
-``request_credits`` is below 2, and meanwhile bits 31, 0 and 1 of every
-group read as set and ``group_pointer`` advances only in the cycle after an
-offer of bit 31 (``group_hold``). The scan then walks the group's set bits
-upwards to bit 31, offers bits 0 and 1 while the group stage moves on, and
-starts the next group at bit 2. Bits 0 and 1 are classes 0 and 1, which
-cannot request then. A walk takes one cycle for each set bit from 2 to 30
-plus three, so at most 32 cycles, and the groups with an active bit are
+A0's scan keeps a bit pointer for each group, so the refused queues of a
+group are offered in turn with its other queues, but a walk over the groups
+that starts at each group's own pointer covers a group only from that
+pointer up. B1 sets ``credits_low`` while ``request_credits`` is below 2, and
+meanwhile the second scan stage starts at ``offer_pointer``, the bit after
+the latest offer of any group, instead of the group's own pointer, bits 31, 0
+and 1 of every group read as set, and ``group_pointer`` advances only in the
+cycle after an offer of bit 31 (``group_hold``). The scan then walks the
+group's set bits upwards to bit 31, offers bits 0 and 1 while the group stage
+moves on, and starts the next group at bit 2. Bits 0 and 1 are classes 0 and
+1, which cannot request then. A walk takes one scan cycle for each set bit
+from 2 to 30 plus three, so at most 32, and the groups with an active bit are
 walked in turn. A waiting class 6 or 7 queue is therefore offered within 32
-cycles for every group of the slice with an active bit, 1,024 cycles at
-most, from the cycle its bit is set, plus one walk for each group that gains
-its first active bit ahead of ``group_pointer`` in that time. The offer is
-requested unless another class 6 or 7 request has taken the credit or E1
-drops it, and the queue is then offered in its group's next walk. With two
-or more credits the scan is A0's.
+scan cycles for every group of the slice with an active bit, 1,024 at most,
+from the cycle its bit is set, plus one walk for each group that gains its
+first active bit ahead of ``group_pointer`` in that time. Scan cycles are
+clock cycles except while the scan waits for an offer that E1 has not placed,
+which lasts at most 12 cycles for each offer while the fabric scheduler keeps
+its grant rule. The offer is requested unless another class 6 or 7 request
+has taken the credit, and the queue is then offered in its group's next walk.
+With two or more credits the scan is A0's.
 
 The new logic reads registers only (``request_credits`` bits 1 to 3,
 ``offer_queue[4:0]``), apart from the three forced bits, which join
-``group_bits`` after the word multiplexer. In the first layout pass's routed
-slice those three outputs had at least 105 ps of setup slack at the slow
-corner and ``group_pointer`` at least 97 ps, while the worst scan path (to
-``bit_pointer[3]``, 14 ps) runs through the multiplexer's select. Mapped
-onto the spare kinds over A0's nets, the new terms take 16 gates: about
-three for ``credits_low``, six for the forced bits, because an OR of two
-nets whose inverses A0 does not carry takes two gates, and seven for the
-decode of bit 31, ``group_hold`` and the gated load of ``group_pointer``.
-With the request gate, whose counter bit 0 may be at hand only inverted, the
-slice's patch is 19 gates.
+``group_bits`` after the word multiplexer, and the start select, where
+``credits_low`` joins ``same_group``, a register, ahead of the start
+multiplexer. On the first layout pass, with one shared bit pointer, the
+three forced bits had at least 105 ps of setup slack at the slow corner and
+``group_pointer`` at least 97 ps, and the worst scan path (14 ps) ran through
+the word multiplexer's select. Mapped onto the spare kinds over A0's nets,
+the scan's terms took 16 gates there: about three for ``credits_low``, six
+for the forced bits, because an OR of two nets whose inverses A0 does not
+carry takes two gates, and seven for the decode of bit 31, ``group_hold`` and
+the gated load of ``group_pointer``. The start select adds an OR2. With the
+request gate, whose counter bit 0 may be at hand only inverted, the slice's
+patch is then about 20 gates.
 
 **Invalid map entry flag.** Each lane forms ``invalid_start`` in its east
 stage from ``pb_wr_valid``, the start bit of ``pb_wr_sideband`` and bit 31 or

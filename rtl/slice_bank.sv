@@ -20,11 +20,12 @@ module slice_bank
   input  logic                     shared_e3_hit,
   input  logic [ROW_W-1:0]         shared_e3_row,
   input  logic                     shared_e4_hit,
+  input  logic                     shared_e4_write,
   input  logic [ROW_W-1:0]         shared_e4_row,
   input  logic [61:0]              shared_e4_word,
 
   input  logic                     lane_grant,
-  input  logic [GRANT_COUNT_W-1:0] grant_count,
+  input  logic [GRANT_SUM_W-1:0]   grant_count,
   input  logic                     lane_request_try,
   input  logic [LANES*PTR_W-1:0]   source_pointer,
   output logic                     request_made,
@@ -109,28 +110,32 @@ module slice_bank
   assign landed_word = landed1_word;
 
   // write port and deferred entry
+  // a result is not written while the lane's next update of its row is in e3, which takes it by forwarding, so a
+  // burst leaves the write port to the deferred entry and the shared updater
   logic superseded;
+  logic e4_write;
   logic deferred_write;
   logic deferred_load;
   logic deferred_next_valid;
   logic [ROW_W-1:0] deferred_next_row;
 
   assign superseded = deferred_valid && e4_valid && deferred_row == e4_row;
-  assign deferred_write = deferred_valid && !shared_e4_hit && !e4_valid;
-  assign deferred_load = shared_e4_hit && e4_valid;
+  assign e4_write = e4_valid && !(e3_valid && e3_row == e4_row);
+  assign deferred_write = deferred_valid && !shared_e4_write && !e4_write;
+  assign deferred_load = shared_e4_write && e4_write;
   assign deferred_next_valid = deferred_load || (deferred_valid && !deferred_write && !superseded);
   assign deferred_next_row = deferred_load ? e4_row : deferred_row;
 
-  assign write_valid = sweep_active || shared_e4_hit || e4_valid || deferred_write;
+  assign write_valid = sweep_active || shared_e4_write || e4_write || deferred_write;
 
   always_comb begin
     if (sweep_active) begin
       write_row = sweep_row;
       write_word = EMPTY_WORD;
-    end else if (shared_e4_hit) begin
+    end else if (shared_e4_write) begin
       write_row = shared_e4_row;
       write_word = shared_e4_word;
-    end else if (e4_valid) begin
+    end else if (e4_write) begin
       write_row = e4_row;
       write_word = e4_word;
     end else begin

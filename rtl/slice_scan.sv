@@ -4,6 +4,7 @@ module slice_scan
   input  logic                     clk,
   input  logic                     logic_rst,
   input  logic                     enable,
+  input  logic                     hold,
   input  logic [BANKS-1:0]         bank_write_valid,
   input  logic [BANKS*ROW_W-1:0]   bank_write_row,
   input  logic [BANKS-1:0]         bank_write_value,
@@ -59,38 +60,62 @@ module slice_scan
     end
   end
 
-  // lowest set bit, through a prefix or instead of a priority chain
-  function automatic logic [4:0] lowest(input logic [31:0] bits);
+  // lowest set bit as a one-hot word, through a prefix or instead of a priority chain
+  function automatic logic [31:0] lowest(input logic [31:0] bits);
     logic [31:0] below;
-    logic [31:0] first;
 
     below = bits << 1;
     for (int step = 1; step < 32; step = step * 2) begin
       below = below | (below << step);
     end
-    first = bits & ~below;
-    lowest = '0;
+    lowest = bits & ~below;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] one_hot);
+    encode = '0;
     for (int i = 0; i < 32; i++) begin
-      if (first[i]) begin
-        lowest = lowest | 5'(i);
+      if (one_hot[i]) begin
+        encode = encode | 5'(i);
       end
     end
   endfunction
 
   // first set bit at or after a start position
-  function automatic logic [4:0] first_from(input logic [31:0] bits, input logic [4:0] start);
+  function automatic logic [31:0] first_from(input logic [31:0] bits, input logic [4:0] start);
     logic [31:0] upper;
 
     upper = bits & ({32{1'b1}} << start);
     first_from = (|upper) ? lowest(upper) : lowest(bits);
   endfunction
 
+  // queue stage outputs, used by the group stage
+  logic [4:0] offer_pointer;
+  logic       offer_next;
+  logic [4:0] scan_group_index;
+
+  // bit pointers, one a group, written from the offer register a cycle after the offer
+  logic [4:0] bit_pointer [32];
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 32; g++) begin
+      if (logic_rst) begin
+        bit_pointer[g] <= '0;
+      end else if (offer_valid && offer_queue[9:5] == 5'(g)) begin
+        bit_pointer[g] <= offer_pointer;
+      end
+    end
+  end
+
   // group stage
   logic [31:0] group_any;
   logic [4:0]  group_pointer;
+  logic [31:0] group_first;
   logic [4:0]  group_pick;
   logic        scan_group_valid;
-  logic [4:0]  scan_group_index;
+  logic [4:0]  picked_pointer;
+  logic        picked_in_offer;
+  logic [4:0]  scan_pointer;
+  logic        same_group;
 
   always_comb begin
     for (int g = 0; g < 32; g++) begin
@@ -98,48 +123,69 @@ module slice_scan
     end
   end
 
-  assign group_pick = first_from(group_any, group_pointer);
+  assign group_first = first_from(group_any, group_pointer);
+  assign group_pick = encode(group_first);
+
+  // the picked group's pointer, taking the offer still in the register, whose write lands at this edge
+  always_comb begin
+    picked_pointer = '0;
+    for (int g = 0; g < 32; g++) begin
+      if (group_first[g]) begin
+        picked_pointer = picked_pointer | bit_pointer[g];
+      end
+    end
+  end
+
+  assign picked_in_offer = offer_valid && |(group_first & (32'(1) << offer_queue[9:5]));
 
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       scan_group_valid <= 1'b0;
       group_pointer <= '0;
-    end else begin
+      same_group <= 1'b0;
+    end else if (!hold) begin
       scan_group_valid <= enable && |group_any;
       if (enable && |group_any) begin
         group_pointer <= group_pick + 5'd1;
       end
+      same_group <= offer_next && scan_group_index == group_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    scan_group_index <= group_pick;
+    if (!hold) begin
+      scan_group_index <= group_pick;
+      scan_pointer <= picked_in_offer ? offer_pointer : picked_pointer;
+    end
   end
 
   // queue stage
+  // a group offered in the cycle before takes its pointer from that offer, whose write has not landed yet
   logic [31:0] group_bits;
-  logic [4:0]  bit_pointer;
+  logic [4:0]  bit_start;
   logic [4:0]  bit_pick;
-  logic        offer_next;
 
   assign group_bits = active[32*scan_group_index +: 32];
-  assign bit_pick = first_from(group_bits, bit_pointer);
+  assign bit_start = same_group ? offer_pointer : scan_pointer;
+  assign bit_pick = encode(first_from(group_bits, bit_start));
   assign offer_next = enable && scan_group_valid && |group_bits;
 
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       offer_valid <= 1'b0;
-      bit_pointer <= '0;
-    end else begin
+      offer_pointer <= '0;
+    end else if (!hold) begin
       offer_valid <= offer_next;
       if (offer_next) begin
-        bit_pointer <= bit_pick + 5'd1;
+        offer_pointer <= bit_pick + 5'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_queue <= {scan_group_index, bit_pick};
+    if (!hold) begin
+      offer_queue <= {scan_group_index, bit_pick};
+    end
   end
 
 endmodule

@@ -3,7 +3,7 @@ module slice_update
 (
   input  logic [61:0]              word,
   input  logic                     grant,
-  input  logic [GRANT_COUNT_W-1:0] grant_count,
+  input  logic [GRANT_SUM_W-1:0]   grant_count,
   input  logic                     request_try,
   input  logic [2:0]               enqueue_count,
   input  logic [PTR_W-1:0]         first_pointer,

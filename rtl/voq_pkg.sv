@@ -14,6 +14,7 @@ package voq_pkg;
   localparam int ROW_W = 7;
   localparam int REQ_COUNT_W = 12;
   localparam int GRANT_COUNT_W = 14;
+  localparam int GRANT_SUM_W = GRANT_COUNT_W + 1;
   localparam int COUNT_W = 16;
 
   // register bus

@@ -64,7 +64,7 @@ module voq_slice
   logic                 sweep_done;
   logic                 sweep_active;
   logic                 sweep_last;
-  logic [INITIAL_W-1:0] initial_credits;
+  logic [INITIAL_W-1:0] initial_credits [LANES];
   logic                 sweep_rst;
 
   // the sweep selects the write data of all eight banks, so it takes a registered copy of the reset
@@ -80,16 +80,12 @@ module voq_slice
     if (logic_rst) begin
       sweep_row <= '0;
       sweep_done <= 1'b0;
-      initial_credits <= '0;
     end else begin
       if (sweep_active) begin
         sweep_row <= sweep_row + 1'b1;
       end
       if (sweep_last) begin
         sweep_done <= 1'b1;
-        initial_credits <= INITIAL_W'(ENQ_FIFO_DEPTH);
-      end else if (initial_credits != '0) begin
-        initial_credits <= initial_credits - 1'b1;
       end
     end
   end
@@ -127,7 +123,24 @@ module voq_slice
   end
 
   // credits go back in the cycle of the pop
-  assign credit_return = pop_any | {LANES{initial_credits != '0}};
+  // an initial credit waits while its source pops, since the pop's credit takes the same credit_return pulse
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (logic_rst) begin
+        initial_credits[l] <= '0;
+      end else if (sweep_last) begin
+        initial_credits[l] <= INITIAL_W'(ENQ_FIFO_DEPTH);
+      end else if (initial_credits[l] != '0 && !pop_any[l]) begin
+        initial_credits[l] <= initial_credits[l] - 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      credit_return[l] = pop_any[l] || initial_credits[l] != '0;
+    end
+  end
 
   // grant register and skid, in arrival order
   logic                     grant_valid_q;
@@ -215,7 +228,7 @@ module voq_slice
   logic [BANKS*ROW_W-1:0]   active_row;
   logic [BANKS-1:0]         active_value;
 
-  // e1, scan offer
+  // e1, scan offer and grant
   logic               scan_offer_valid;
   logic [QUEUE_W-1:0] scan_offer_queue;
   logic               scan_take;
@@ -230,6 +243,19 @@ module voq_slice
   assign scan_bank = scan_offer_queue[5:3] ^ scan_offer_queue[2:0];
   assign scan_row = {scan_offer_queue[9:6], scan_offer_queue[2:0]};
 
+  // shared results that reach the write port
+  // a shared result is not written when a younger shared update of its queue is one or two stages behind it, since
+  // that update takes the word by forwarding; a grant stream to one queue then leaves the bank's write port free
+  logic             shared_e3_superseded;
+  logic             shared_e4_superseded;
+  logic [BANKS-1:0] shared_e3_write;
+  logic [BANKS-1:0] shared_e4_write;
+
+  assign shared_e3_superseded = (shared_e2_hit & shared_e3_hit) != '0 && shared_e2_row == shared_e3_row;
+  assign shared_e4_superseded = ((shared_e3_hit & shared_e4_hit) != '0 && shared_e3_row == shared_e4_row) || ((shared_e2_hit & shared_e4_hit) != '0 && shared_e2_row == shared_e4_row);
+  assign shared_e3_write = shared_e3_hit & {BANKS{!shared_e3_superseded}};
+  assign shared_e4_write = shared_e4_hit & {BANKS{!shared_e4_superseded}};
+
   // e1, window checks
   // every fifo head, the grant and the scan offer is checked against the rows in flight in its own bank, in
   // parallel with the selection, so that no compare waits for the pick
@@ -239,9 +265,15 @@ module voq_slice
 
   logic [2:0]        check_bank [CHECKS];
   logic [ROW_W-1:0]  check_row [CHECKS];
-  logic [CHECKS-1:0] check_bank_hit;
   logic [CHECKS-1:0] check_window;
-  logic [CHECKS-1:0] check_clear;
+  logic [CHECKS-1:0] check_lane_e2;
+  logic [CHECKS-1:0] check_lane_held;
+  logic [CHECKS-1:0] check_shared_e2;
+  logic [CHECKS-1:0] check_shared_e3;
+  logic [CHECKS-1:0] check_deferred_clear;
+  logic [CHECKS-1:0] check_other_e2;
+  logic [CHECKS-1:0] check_other_e3;
+  logic [CHECKS-1:0] check_other_e4;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -258,8 +290,10 @@ module voq_slice
     for (int c = 0; c < CHECKS; c++) begin
       logic [3:0]         held_valid;
       logic [4*ROW_W-1:0] held_row;
-      logic               shared_hit;
+      logic [3:0]         lane_hit;
+      logic [3:0]         lane_other;
       logic [2:0]         shared_here;
+      logic [2:0]         shared_hit;
 
       held_valid = '0;
       held_row = '0;
@@ -269,25 +303,45 @@ module voq_slice
           held_row = held_row | window_row[b];
         end
       end
+      for (int k = 0; k < 4; k++) begin
+        lane_hit[k] = held_valid[k] && held_row[ROW_W*k +: ROW_W] == check_row[c];
+        lane_other[k] = held_valid[k] && held_row[ROW_W*k +: ROW_W] != check_row[c];
+      end
 
       shared_here[0] = shared_e2_hit[check_bank[c]];
       shared_here[1] = shared_e3_hit[check_bank[c]];
       shared_here[2] = shared_e4_hit[check_bank[c]];
-      shared_hit = (shared_here[0] && shared_e2_row == check_row[c]) || (shared_here[1] && shared_e3_row == check_row[c]) || (shared_here[2] && shared_e4_row == check_row[c]);
+      shared_hit[0] = shared_here[0] && shared_e2_row == check_row[c];
+      shared_hit[1] = shared_here[1] && shared_e3_row == check_row[c];
+      shared_hit[2] = shared_here[2] && shared_e4_row == check_row[c];
 
-      // another row may stay in e2, e3 or e4 unless the shared result of that stage would push it into deferred
-      check_bank_hit[c] = 1'b0;
-      check_clear[c] = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        if (held_valid[k] && held_row[ROW_W*k +: ROW_W] == check_row[c]) begin
-          check_bank_hit[c] = 1'b1;
-        end
-        if (held_valid[k] && held_row[ROW_W*k +: ROW_W] != check_row[c] && (k == 3 || shared_here[k])) begin
-          check_clear[c] = 1'b0;
-        end
-      end
+      check_window[c] = lane_hit != '0 || shared_hit != '0;
+      check_lane_e2[c] = lane_hit[0];
+      check_shared_e2[c] = shared_hit[0];
+      check_shared_e3[c] = shared_hit[1];
 
-      check_window[c] = check_bank_hit[c] || shared_hit;
+      // the shared updater forwards a lane result only from the write port, so it leaves a queue whose lane result is
+      // in e2 or deferred, or reaches e4 beside a written shared result
+      check_lane_held[c] = lane_hit[0] || lane_hit[3] || (lane_hit[1] && shared_e3_write[check_bank[c]]) || (lane_hit[2] && shared_e4_write[check_bank[c]]);
+
+      // another row may stay in e2, e3 or e4 unless the shared result of that stage is written and pushes it into
+      // deferred; a shared update started in this cycle for the queue of shared_e2 or shared_e3 leaves that result
+      // unwritten, which clear_grant and clear_scan add for the grant and the offer
+      check_deferred_clear[c] = !lane_other[3];
+      check_other_e2[c] = lane_other[0] && shared_here[0];
+      check_other_e3[c] = lane_other[1] && shared_e3_write[check_bank[c]];
+      check_other_e4[c] = lane_other[2] && shared_e4_write[check_bank[c]];
+    end
+  end
+
+  // bank clear for the queue of head l as the enqueue queue, with the grant or the offer starting in the shared updater
+  logic [LANES-1:0] clear_grant;
+  logic [LANES-1:0] clear_scan;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      clear_grant[l] = check_deferred_clear[l] && !(check_other_e2[l] && !check_shared_e2[GRANT_CHECK]) && !(check_other_e3[l] && !check_shared_e3[GRANT_CHECK]) && !check_other_e4[l];
+      clear_scan[l] = check_deferred_clear[l] && !(check_other_e2[l] && !check_shared_e2[SCAN_CHECK]) && !(check_other_e3[l] && !check_shared_e3[SCAN_CHECK]) && !check_other_e4[l];
     end
   end
 
@@ -340,13 +394,25 @@ module voq_slice
 
   // e1, grant placement
   logic [LANES-1:0] head_in_grant_bank;
+  logic             grant_zero;
   logic             grant_merge;
+  logic             grant_into_e2;
+  logic             grant_quiet;
+  logic             grant_join;
+  logic             grant_add;
+  logic             grant_new;
   logic             grant_alone;
-  logic             grant_shared;
-  logic             grant_block;
+  logic             grant_can_share;
+  logic             grant_fit;
   logic             grant_steal;
+  logic             grant_shared;
+  logic             grant_lane;
   logic             grant_pick_window;
   logic             grant_pick_clear;
+  logic [BANKS:0]   e2_grant_lane;
+  logic [BANKS-1:0] e2_grant_only;
+  logic             scan_waited;
+  logic             scan_grant_here;
 
   always_comb begin
     grant_merge = 1'b0;
@@ -357,27 +423,48 @@ module voq_slice
       if (picked_any[l] && head_in_grant_bank[l]) begin
         grant_merge = grant_merge | (head_queue[l] == grant_queue_q);
         grant_pick_window = grant_pick_window | check_window[l];
-        grant_pick_clear = grant_pick_clear | check_clear[l];
+        grant_pick_clear = grant_pick_clear | clear_grant[l];
       end
     end
   end
 
-  // an idle bank's lane meets no shared result, so the bank clear test is left out there
-  assign grant_alone = grant_take && head_in_grant_bank == '0;
-  assign grant_shared = grant_take && !grant_merge && !check_bank_hit[GRANT_CHECK] && (grant_alone || (grant_pick_window && grant_pick_clear));
-  assign grant_block = grant_take && !grant_merge && !grant_alone && !grant_shared;
+  // a grant of 0 changes nothing, and a grant whose queue has a grant-only update in e2 adds its count to that update
+  assign grant_zero = grant_count_q == '0;
+  assign grant_into_e2 = (check_lane_e2[GRANT_CHECK] && e2_grant_only[grant_bank]) || (check_shared_e2[GRANT_CHECK] && e2_grant_lane[SHARED]);
+  assign grant_quiet = grant_zero || grant_merge || grant_into_e2;
+  assign grant_join = grant_take && !grant_zero && grant_merge;
+  assign grant_add = grant_take && !grant_zero && !grant_merge && grant_into_e2;
+  assign grant_new = grant_take && !grant_quiet;
 
-  // a blocked grant waits one cycle, once, so that the bank lane serves its enqueue queue
-  assign grant_hold = grant_block && !grant_held && !skid_valid;
-  assign grant_steal = grant_block && !grant_hold;
+  // an offer that waited in another bank keeps the shared updater for itself, so the grant takes its bank lane in
+  // that cycle; an offer in the grant's own bank cannot be placed beside a grant with an update of its own anyway
+  assign grant_alone = head_in_grant_bank == '0;
+  assign grant_can_share = !(scan_waited && !scan_grant_here) && !check_lane_held[GRANT_CHECK];
+  assign grant_fit = grant_can_share && grant_pick_clear && (grant_pick_window || check_window[GRANT_CHECK]);
 
-  // e1, scan placement, which leaves alone any bank that the grant uses
+  // a blocked grant waits one cycle, once, so that the bank lane serves its enqueue queue; it does not wait beside an
+  // offer that waits in its bank, which would otherwise find the grant's bank taken in the cycle after
+  assign grant_hold = grant_new && !grant_alone && !grant_fit && !grant_held && !skid_valid && !(scan_waited && scan_grant_here);
+  assign grant_steal = grant_new && !grant_alone && !grant_fit && !grant_hold;
+  assign grant_shared = grant_new && grant_can_share && !grant_hold;
+  assign grant_lane = grant_new && !grant_can_share && !grant_hold;
+
+  // e1, scan placement
   logic [LANES-1:0] head_in_scan_bank;
-  logic             scan_free;
+  logic             scan_lane_free;
+  logic             scan_steal_free;
+  logic             scan_can_share;
   logic             scan_match;
   logic             scan_merge;
   logic             scan_alone;
+  logic             scan_fit;
+  logic             scan_contend;
+  logic             scan_steal;
+  logic             scan_steal_lane;
   logic             scan_shared;
+  logic             scan_placed;
+  logic             scan_hold;
+  logic             scan_turn;
   logic             scan_pick_window;
   logic             scan_pick_clear;
 
@@ -390,24 +477,60 @@ module voq_slice
       if (picked_any[l] && head_in_scan_bank[l]) begin
         scan_match = scan_match | (head_queue[l] == scan_offer_queue);
         scan_pick_window = scan_pick_window | check_window[l];
-        scan_pick_clear = scan_pick_clear | check_clear[l];
+        scan_pick_clear = scan_pick_clear | clear_scan[l];
       end
     end
   end
 
-  assign scan_free = scan_take && !(grant_take && grant_bank == scan_bank);
-  assign scan_merge = scan_free && scan_match;
-  assign scan_alone = scan_free && head_in_scan_bank == '0;
-  assign scan_shared = scan_take && !grant_take && !scan_match && !scan_alone && scan_pick_window && !check_bank_hit[SCAN_CHECK] && scan_pick_clear;
+  // the offer leaves alone a bank whose grant takes an update of its own, and the shared updater to any such grant
+  // unless the offer has waited
+  assign scan_grant_here = grant_take && grant_bank == scan_bank;
+  assign scan_lane_free = !scan_grant_here || grant_quiet;
+  assign scan_steal_free = !scan_grant_here || grant_zero || (grant_into_e2 && !grant_merge);
+  assign scan_can_share = ((scan_waited && !scan_grant_here) || !grant_new) && !check_lane_held[SCAN_CHECK];
+  assign scan_merge = scan_take && scan_lane_free && scan_match;
+  assign scan_alone = scan_take && scan_lane_free && head_in_scan_bank == '0;
+  assign scan_fit = scan_can_share && scan_pick_clear && (scan_pick_window || check_window[SCAN_CHECK]);
+
+  // an offer that waited and finds no room beside the enqueue queue takes the bank from the heads in every other
+  // such cycle, so that neither the offer nor the heads wait without bound
+  assign scan_contend = scan_take && scan_waited && scan_steal_free && !scan_match && head_in_scan_bank != '0 && !scan_fit;
+  assign scan_steal = scan_contend && scan_turn;
+  assign scan_steal_lane = scan_steal && check_lane_held[SCAN_CHECK];
+  assign scan_shared = (scan_take && scan_lane_free && !scan_match && head_in_scan_bank != '0 && scan_fit) || (scan_steal && !check_lane_held[SCAN_CHECK]);
+  assign scan_placed = scan_merge || scan_alone || scan_shared || scan_steal_lane;
+
+  // an offer that is not placed stays in the offer register and the scan stops until it is
+  assign scan_hold = scan_take && !scan_placed;
+
+  always_ff @(posedge clk) begin
+    if (logic_rst) begin
+      scan_waited <= 1'b0;
+      scan_turn <= 1'b0;
+    end else begin
+      scan_waited <= scan_hold;
+      if (scan_contend) begin
+        scan_turn <= !scan_turn;
+      end
+    end
+  end
 
   // e1, pops
+  logic [BANKS-1:0] bank_stolen;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_stolen[b] = (grant_steal && grant_bank == 3'(b)) || (scan_steal && scan_bank == 3'(b));
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic taken;
 
       taken = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (picked_any[j] && head_equal[j][l] && !(grant_steal && head_in_grant_bank[j])) begin
+        if (picked_any[j] && head_equal[j][l] && !(grant_steal && head_in_grant_bank[j]) && !(scan_steal && head_in_scan_bank[j])) begin
           taken = 1'b1;
         end
       end
@@ -416,18 +539,34 @@ module voq_slice
   end
 
   // e1, bank lanes and read ports
+  // a bank reads for at most one of its lane and the shared updater, because every rule that starts both leaves one
+  // of the two queues in the window
+  logic             shared_go;
+  logic [2:0]       shared_bank;
+  logic [ROW_W-1:0] shared_row;
+  logic             shared_read;
+
+  assign shared_go = grant_shared || scan_shared;
+  assign shared_bank = grant_shared ? grant_bank : scan_bank;
+  assign shared_row = grant_shared ? grant_row : scan_row;
+  assign shared_read = grant_shared ? !check_window[GRANT_CHECK] : !check_window[SCAN_CHECK];
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic grant_here;
       logic scan_here;
       logic enqueue_here;
+      logic grant_lane_here;
+      logic scan_lane_here;
 
       grant_here = grant_take && grant_bank == 3'(b);
       scan_here = scan_take && scan_bank == 3'(b);
-      enqueue_here = pick_valid[b] && sweep_done;
+      enqueue_here = pick_valid[b] && sweep_done && !bank_stolen[b];
+      grant_lane_here = grant_here && grant_lane;
+      scan_lane_here = scan_here && (scan_alone || scan_steal_lane);
 
-      lane_valid[b] = enqueue_here || (grant_here && grant_alone && !grant_shared) || (scan_here && scan_alone);
-      if (grant_here && ((grant_alone && !grant_shared) || grant_steal)) begin
+      lane_valid[b] = enqueue_here || grant_lane_here || scan_lane_here;
+      if (grant_lane_here) begin
         lane_row[b] = grant_row;
         lane_read[b] = !check_window[GRANT_CHECK];
       end else if (enqueue_here) begin
@@ -435,19 +574,17 @@ module voq_slice
         lane_read[b] = !pick_in_window[b];
       end else begin
         lane_row[b] = scan_row;
-        lane_read[b] = scan_here && scan_alone && !check_window[SCAN_CHECK];
+        lane_read[b] = scan_lane_here && !check_window[SCAN_CHECK];
       end
 
-      // the grant's row is right for every grant rule that places it, and a bank lane in the window leaves the port
-      // to the scan
-      if (grant_here && !grant_hold) begin
-        read_enable[b] = grant_shared || !check_window[GRANT_CHECK];
+      if (grant_here && (grant_lane || grant_shared) && !check_window[GRANT_CHECK]) begin
+        read_enable[b] = 1'b1;
         read_row[b] = grant_row;
       end else if (enqueue_here && !pick_in_window[b]) begin
         read_enable[b] = 1'b1;
         read_row[b] = pick_row[b];
       end else begin
-        read_enable[b] = scan_here && (scan_shared || (scan_alone && !check_window[SCAN_CHECK]));
+        read_enable[b] = scan_here && (scan_lane_here || scan_shared) && !check_window[SCAN_CHECK];
         read_row[b] = scan_row;
       end
 
@@ -461,7 +598,7 @@ module voq_slice
     for (int b = 0; b < BANKS; b++) begin
       if (logic_rst) begin
         pick_pointer[b] <= '0;
-      end else if (pick_valid[b] && sweep_done && !(grant_steal && grant_bank == 3'(b))) begin
+      end else if (pick_valid[b] && sweep_done && !bank_stolen[b]) begin
         for (int l = 0; l < LANES; l++) begin
           if (picked[b][l]) begin
             pick_pointer[b] <= 2'(l + 1);
@@ -471,30 +608,22 @@ module voq_slice
     end
   end
 
-  // e1, shared updater
-  logic             shared_go;
-  logic [2:0]       shared_bank;
-  logic [ROW_W-1:0] shared_row;
-
-  assign shared_go = grant_shared || scan_shared;
-  assign shared_bank = grant_shared ? grant_bank : scan_bank;
-  assign shared_row = grant_shared ? grant_row : scan_row;
-
   // e2 and e3 registers of the grant, the scan offer and the sources
-  logic [BANKS:0]           e2_grant_lane;
   logic [GRANT_COUNT_W-1:0] e2_grant_count;
   logic [BANKS:0]           e3_grant_lane;
-  logic [GRANT_COUNT_W-1:0] e3_grant_count;
+  logic [GRANT_SUM_W-1:0]   e3_grant_count;
   logic [BANKS:0]           e2_scan_lane;
   logic [QUEUE_W-1:0]       e2_scan_queue;
   logic [BANKS:0]           e3_scan_lane;
   logic [QUEUE_W-1:0]       e3_scan_queue;
   logic [LANES*PTR_W-1:0]   e2_source_pointer;
   logic [LANES*PTR_W-1:0]   e3_source_pointer;
+  logic                     shared_e2_read;
 
   always_ff @(posedge clk) begin
     if (logic_rst) begin
       e2_grant_lane <= '0;
+      e2_grant_only <= '0;
       e3_grant_lane <= '0;
       e2_scan_lane <= '0;
       e3_scan_lane <= '0;
@@ -506,8 +635,9 @@ module voq_slice
       shared_e4_hit <= '0;
     end else begin
       for (int lane = 0; lane < BANKS; lane++) begin
-        e2_grant_lane[lane] <= grant_take && !grant_shared && !grant_hold && grant_bank == 3'(lane);
-        e2_scan_lane[lane] <= (scan_merge || scan_alone) && scan_bank == 3'(lane);
+        e2_grant_lane[lane] <= (grant_join || grant_lane) && grant_bank == 3'(lane);
+        e2_grant_only[lane] <= grant_lane && grant_bank == 3'(lane);
+        e2_scan_lane[lane] <= (scan_merge || scan_alone || scan_steal_lane) && scan_bank == 3'(lane);
       end
       e2_grant_lane[SHARED] <= grant_shared;
       e2_scan_lane[SHARED] <= scan_shared;
@@ -526,7 +656,7 @@ module voq_slice
 
   always_ff @(posedge clk) begin
     e2_grant_count <= grant_count_q;
-    e3_grant_count <= e2_grant_count;
+    e3_grant_count <= grant_add ? GRANT_SUM_W'(e2_grant_count) + GRANT_SUM_W'(grant_count_q) : GRANT_SUM_W'(e2_grant_count);
     e2_scan_queue <= scan_offer_queue;
     e3_scan_queue <= e2_scan_queue;
     for (int l = 0; l < LANES; l++) begin
@@ -535,6 +665,7 @@ module voq_slice
     e3_source_pointer <= e2_source_pointer;
     shared_e2_bank <= shared_bank;
     shared_e2_row <= shared_row;
+    shared_e2_read <= shared_read;
     shared_e3_bank <= shared_e2_bank;
     shared_e3_row <= shared_e2_row;
     shared_e4_bank <= shared_e3_bank;
@@ -575,6 +706,7 @@ module voq_slice
       .shared_e3_hit      (shared_e3_hit[b]),
       .shared_e3_row      (shared_e3_row),
       .shared_e4_hit      (shared_e4_hit[b]),
+      .shared_e4_write    (shared_e4_write[b]),
       .shared_e4_row      (shared_e4_row),
       .shared_e4_word     (shared_e4_word),
       .lane_grant         (lane_grant[b]),
@@ -603,6 +735,7 @@ module voq_slice
 
   // e2, shared updater forwarding
   logic        shared_match_own;
+  logic        shared_match_previous;
   logic        shared_match_landing;
   logic        shared_match_landed;
   logic [2:0]  shared_e3_source;
@@ -640,19 +773,28 @@ module voq_slice
     end
   end
 
+  // shared_e4 of the same queue is taken whether or not it is written in this cycle, since a younger update of its
+  // queue leaves it unwritten
   assign shared_match_own = (shared_e3_hit & shared_e2_hit) != '0 && shared_e3_row == shared_e2_row;
+  assign shared_match_previous = (shared_e4_hit & shared_e2_hit) != '0 && shared_e4_row == shared_e2_row;
   assign shared_match_landing = shared_landing_valid && shared_landing_row == shared_e2_row;
   assign shared_match_landed = shared_landed_valid && shared_landed_row == shared_e2_row;
 
   always_ff @(posedge clk) begin
     if (shared_match_own) begin
       shared_e3_source <= 3'b001;
-    end else if (shared_match_landing || shared_match_landed) begin
+    end else if (shared_match_previous || shared_match_landing || shared_match_landed) begin
       shared_e3_source <= 3'b010;
     end else begin
       shared_e3_source <= 3'b100;
     end
-    shared_e3_forward <= shared_match_landing ? shared_landing_word : shared_landed_word;
+    if (shared_match_previous) begin
+      shared_e3_forward <= shared_e4_word;
+    end else if (shared_match_landing) begin
+      shared_e3_forward <= shared_landing_word;
+    end else begin
+      shared_e3_forward <= shared_landed_word;
+    end
   end
 
   // e3, shared updater
@@ -769,6 +911,7 @@ module voq_slice
     .clk                (clk),
     .logic_rst          (logic_rst),
     .enable             (sweep_done),
+    .hold               (scan_hold),
     .bank_write_valid   (active_valid),
     .bank_write_row     (active_row),
     .bank_write_value   (active_value),
@@ -814,9 +957,21 @@ module voq_slice
   // placement invariants
   always_ff @(posedge clk) begin
     if (reset_seen && !logic_rst) begin
-      assert (!(pop_any != '0 && initial_credits != '0));
       assert ((request_made & (request_made - 1'b1)) == '0);
       assert (!(scan_shared && grant_shared));
+      assert (!(shared_e2_valid && !shared_e2_read && !shared_match_own && !shared_match_previous && !shared_match_landing && !shared_match_landed));
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!(lane_valid[b] && lane_read[b] && shared_go && shared_bank == 3'(b) && shared_read));
+      end
+    end
+  end
+
+  // the fifo of a source never overflows while its initial credits and the entries it holds fit its depth
+  for (genvar l = 0; l < LANES; l++) begin : g_credit_check
+    always_ff @(posedge clk) begin
+      if (reset_seen && !logic_rst) begin
+        assert (int'(initial_credits[l]) + int'(head_valid[l]) + int'(g_fifo[l].u_fifo.count) <= ENQ_FIFO_DEPTH);
+      end
     end
   end
 `endif

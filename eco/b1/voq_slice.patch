@@ -1,6 +1,6 @@
 --- a/voq_slice.sv
 +++ b/voq_slice.sv
-@@ -546,7 +546,8 @@
+@@ -677,7 +677,8 @@
    logic [3:0] request_threshold;
    logic       request_gate;
  
@@ -10,10 +10,10 @@
    assign request_gate = request_credits >= request_threshold;
  
    always_comb begin
-@@ -769,6 +770,7 @@
-     .clk                (clk),
+@@ -912,6 +913,7 @@
      .logic_rst          (logic_rst),
      .enable             (sweep_done),
+     .hold               (scan_hold),
 +    .credits_low        (request_credits < 4'd2),
      .bank_write_valid   (active_valid),
      .bank_write_row     (active_row),

@@ -8,6 +8,7 @@ const
   GRANT_MAX: 1;
   EVENTS: 5;
   DRAIN_LIMIT: 12;
+  OFFER_LIMIT: 12;
 
 type
   source_t: 0 .. SOURCES - 1;
@@ -93,6 +94,10 @@ var
   skid_queue: queue_t;
   skid_count: count_t;
 
+  -- the offer held in E1 after it was not placed, and whose turn it is against the heads
+  held_offer: queue_or_none_t;
+  scan_turn: boolean;
+
   e2: stage_t;
   e3: stage_t;
   e4: result_t;
@@ -119,6 +124,12 @@ var
   burst_started: boolean;
   burst_ended: boolean;
   grants_started: boolean;
+
+  -- the grants of the run keep the fabric scheduler's rule (no two queues of the bank in consecutive cycles)
+  rule_run: boolean;
+  last_grant: queue_or_none_t;
+  blocked_cycles: 0 .. 3;
+  offer_wait: 0 .. OFFER_LIMIT;
 
 -- word helpers
 
@@ -279,6 +290,9 @@ begin
     end;
   end;
   if !gate & !(e3.valid & e3.work.scan) & !(shared_e3.valid & shared_e3.work.scan) then
+    return false;
+  end;
+  if offer < QUEUES & held_offer < QUEUES then
     return false;
   end;
   for q: queue_t do
@@ -482,7 +496,7 @@ end;
 function drained(): boolean;
 begin
   return forall l: source_t do !fifo[l].head_valid endforall
-       & !grant_valid & !skid_valid
+       & !grant_valid & !skid_valid & held_offer = QUEUES
        & !e2.valid & !e3.valid & !e4.valid & !deferred.valid
        & !shared_e2.valid & !shared_e3.valid & !shared_e4.valid;
 end;
@@ -516,15 +530,58 @@ begin
        | (shared_e3.valid & shared_e3.row = q) | (shared_e4.valid & shared_e4.row = q);
 end;
 
--- the bank is clear for q: a shared update started now cannot leave two rows deferred
-function clear_for(q: queue_t): boolean;
+-- shared results that reach the write port: a younger shared update of the queue one or two stages behind takes
+-- the result by forwarding, so it is not written
+function shared_e3_written(): boolean;
 begin
-  return (!deferred.valid | deferred.row = q)
-       & !(e2.valid & e2.row != q & shared_e2.valid)
-       & !(e3.valid & e3.row != q & shared_e3.valid)
-       & !(e4.valid & e4.row != q & shared_e4.valid);
+  return shared_e3.valid & !(shared_e2.valid & shared_e2.row = shared_e3.row);
 end;
 
+function shared_e4_written(): boolean;
+begin
+  return shared_e4.valid & !(shared_e3.valid & shared_e3.row = shared_e4.row)
+       & !(shared_e2.valid & shared_e2.row = shared_e4.row);
+end;
+
+-- a lane result of q that the shared updater cannot forward: in e2, deferred, or meeting a written shared result
+function lane_held(q: queue_t): boolean;
+begin
+  return (e2.valid & e2.row = q) | (deferred.valid & deferred.row = q)
+       | (e3.valid & e3.row = q & shared_e3_written())
+       | (e4.valid & e4.row = q & shared_e4_written());
+end;
+
+-- the bank is clear for y: a shared update of q started now cannot leave two rows deferred
+function clear_for(y: queue_t; q: queue_t): boolean;
+begin
+  return (!deferred.valid | deferred.row = y)
+       & !(e2.valid & e2.row != y & shared_e2.valid & shared_e2.row != q)
+       & !(e3.valid & e3.row != y & shared_e3_written() & shared_e3.row != q)
+       & !(e4.valid & e4.row != y & shared_e4_written());
+end;
+
+function grant_only(w: work_t): boolean;
+begin
+  return w.grant & !w.scan & forall l: source_t do !w.enqueue[l] endforall;
+end;
+
+procedure start_shared(var st: stage_t; q: queue_t; is_grant: boolean; c: count_t);
+begin
+  st.valid := true;
+  st.row := q;
+  st.read := !in_window(q);
+  for l: source_t do
+    st.work.enqueue[l] := false;
+  end;
+  st.work.grant := is_grant;
+  if is_grant then
+    st.work.grant_count := c;
+  end;
+  st.work.scan := !is_grant;
+end;
+
+-- the turn of a waiting offer is left free, since a long run leaves it either way
+ruleset turn: boolean do
 startstate "after the sweep"
 begin
   for l: source_t do
@@ -543,6 +600,8 @@ begin
   skid_valid := false;
   undefine skid_queue;
   undefine skid_count;
+  held_offer := QUEUES;
+  scan_turn := turn;
   clear_stage(e2);
   clear_stage(e3);
   clear_result(e4);
@@ -576,6 +635,11 @@ begin
   burst_started := false;
   burst_ended := false;
   grants_started := false;
+  rule_run := true;
+  last_grant := QUEUES;
+  blocked_cycles := 0;
+  offer_wait := 0;
+end;
 end;
 
 -- one clock cycle; the parameters are the cycle's inputs
@@ -600,16 +664,35 @@ var
   next_bank_data: word_t;
   next_macro_out: word_t;
   word: word_t;
+  shared_write: boolean;
+  e4_write: boolean;
   candidate: array [source_t] of boolean;
   any_candidate: boolean;
   picked: source_t;
   enqueue_queue: queue_t;
+  enqueue_window: boolean;
   lane_used: boolean;
   lane_row: queue_t;
   lane_needs_read: boolean;
-  grant_to_shared: boolean;
+  stolen: boolean;
+  grant_zero: boolean;
+  grant_merge: boolean;
+  grant_into_e2: boolean;
+  grant_quiet: boolean;
+  grant_new: boolean;
+  grant_can_share: boolean;
+  grant_fit: boolean;
   grant_waits: boolean;
-  grant_blocks: boolean;
+  grant_steals: boolean;
+  scan_queue: queue_or_none_t;
+  scan_waited: boolean;
+  lane_free: boolean;
+  steal_free: boolean;
+  scan_can_share: boolean;
+  scan_fit: boolean;
+  scan_contend: boolean;
+  scan_steals: boolean;
+  scan_placed: boolean;
   reads: 0 .. 2;
   popped: array [source_t] of boolean;
   entry: entry_t;
@@ -620,25 +703,28 @@ begin
   enqueue_in[1] := enqueue1;
   budget := budget - events(enqueue0, enqueue1, offer, new_grant);
 
-  -- E4 write port
+  -- E4 write port: a shared result with a younger shared update of its queue one or two stages behind, and a lane
+  -- result with the lane's next update of its row in e3, are taken by forwarding and not written
+  shared_write := shared_e4_written();
+  e4_write := e4.valid & !(e3.valid & e3.row = e4.row);
   clear_result(write);
   next_deferred := deferred;
-  if shared_e4.valid then
+  if deferred.valid & e4.valid & deferred.row = e4.row then
+    clear_result(next_deferred);
+  end;
+  if shared_write then
     if deferred.valid & deferred.row = shared_e4.row then
       error "shared result written while an older result of its queue is deferred";
     end;
     write := shared_e4;
-    if e4.valid then
+    if e4_write then
       if deferred.valid & deferred.row != e4.row then
         error "deferred register would hold two rows";
       end;
       next_deferred := e4;
     end;
-  elsif e4.valid then
+  elsif e4_write then
     write := e4;
-    if deferred.valid & deferred.row = e4.row then
-      clear_result(next_deferred);
-    end;
   elsif deferred.valid then
     write := deferred;
     clear_result(next_deferred);
@@ -714,17 +800,22 @@ begin
   if shared_e2.valid then
     if shared_e3.valid & shared_e3.row = shared_e2.row then
       next_shared_e3.source := FROM_SHARED_E4;
+    elsif shared_e4.valid & shared_e4.row = shared_e2.row then
+      next_shared_e3.source := FROM_SHARED_FORWARD;
+      next_shared_forward := shared_e4.word;
     elsif write.valid & write.row = shared_e2.row then
       next_shared_e3.source := FROM_SHARED_FORWARD;
       next_shared_forward := write.word;
     elsif landed1.valid & landed1.row = shared_e2.row then
       next_shared_e3.source := FROM_SHARED_FORWARD;
       next_shared_forward := landed1.word;
-    else
+    elsif shared_e2.read then
       next_shared_e3.source := FROM_BANK_DATA;
+    else
+      error "shared update without a read found no source";
     end;
   end;
-  if e2.valid & e2.read | shared_e2.valid then
+  if e2.valid & e2.read | shared_e2.valid & shared_e2.read then
     next_bank_data := macro_out;
   else
     undefine next_bank_data;
@@ -739,6 +830,7 @@ begin
   end;
   undefine picked;
   undefine enqueue_queue;
+  enqueue_window := false;
   if any_candidate then
     for step: 0 .. SOURCES - 1 do
       if isundefined(picked) & candidate[(pick_pointer + step) % SOURCES] then
@@ -746,9 +838,10 @@ begin
       end;
     end;
     enqueue_queue := fifo[picked].head.queue;
+    enqueue_window := in_window(enqueue_queue);
   end;
 
-  -- E1 grant placement
+  -- E1 grant placement: G0, G1, the merge into a grant-only update in E2, then G2 to G4
   clear_stage(next_e2);
   clear_stage(next_shared_e2);
   for l: source_t do
@@ -757,62 +850,108 @@ begin
   next_e2.work.grant := false;
   next_e2.work.scan := false;
   lane_used := false;
-  grant_to_shared := false;
+  stolen := false;
+  grant_zero := false;
+  grant_merge := false;
+  grant_into_e2 := false;
+  grant_quiet := true;
+  grant_new := false;
   grant_waits := false;
-  grant_blocks := false;
+  grant_steals := false;
+  scan_waited := held_offer < QUEUES;
   if grant_valid then
-    if any_candidate & enqueue_queue = grant_queue then
-      lane_used := true;
-      lane_row := enqueue_queue;
-      next_e2.work.grant := true;
-      next_e2.work.grant_count := grant_count;
-    elsif !any_candidate & !in_bank_lane(grant_queue) then
-      grant_to_shared := true;
-      next_shared_e2.valid := true;
-      next_shared_e2.row := grant_queue;
-      next_shared_e2.read := true;
-      for l: source_t do
-        next_shared_e2.work.enqueue[l] := false;
-      end;
-      next_shared_e2.work.grant := true;
-      next_shared_e2.work.grant_count := grant_count;
-      next_shared_e2.work.scan := false;
-    elsif !any_candidate then
-      lane_used := true;
-      lane_row := grant_queue;
-      next_e2.work.grant := true;
-      next_e2.work.grant_count := grant_count;
-    elsif in_window(enqueue_queue) & !in_bank_lane(grant_queue) & clear_for(enqueue_queue) then
-      lane_used := true;
-      lane_row := enqueue_queue;
-      grant_to_shared := true;
-      next_shared_e2.valid := true;
-      next_shared_e2.row := grant_queue;
-      next_shared_e2.read := true;
-      for l: source_t do
-        next_shared_e2.work.enqueue[l] := false;
-      end;
-      next_shared_e2.work.grant := true;
-      next_shared_e2.work.grant_count := grant_count;
-      next_shared_e2.work.scan := false;
-    elsif !grant_held & !skid_valid then
-      grant_waits := true;
-      lane_used := true;
-      lane_row := enqueue_queue;
-    else
-      lane_used := true;
-      lane_row := grant_queue;
-      grant_blocks := true;
-      next_e2.work.grant := true;
-      next_e2.work.grant_count := grant_count;
+    grant_zero := grant_count = 0;
+    grant_merge := any_candidate & enqueue_queue = grant_queue;
+    grant_into_e2 := (e2.valid & e2.row = grant_queue & grant_only(e2.work))
+                   | (shared_e2.valid & shared_e2.row = grant_queue & shared_e2.work.grant);
+    grant_quiet := grant_zero | grant_merge | grant_into_e2;
+    grant_new := !grant_quiet;
+    -- an offer that waits is always in the grant's bank here, so it leaves the shared updater to the grant
+    grant_can_share := !lane_held(grant_queue);
+    grant_fit := false;
+    if any_candidate then
+      grant_fit := grant_can_share & clear_for(enqueue_queue, grant_queue)
+                 & (enqueue_window | in_window(grant_queue));
     end;
-  elsif any_candidate then
+    if grant_zero then
+      -- a grant of 0 changes nothing
+    elsif grant_merge then
+      lane_used := true;
+      lane_row := enqueue_queue;
+      next_e2.work.grant := true;
+      next_e2.work.grant_count := grant_count;
+    elsif grant_into_e2 then
+      if e2.valid & e2.row = grant_queue then
+        next_e3.work.grant_count := next_e3.work.grant_count + grant_count;
+      else
+        next_shared_e3.work.grant_count := next_shared_e3.work.grant_count + grant_count;
+      end;
+    elsif any_candidate & !grant_fit & !grant_held & !skid_valid & !scan_waited then
+      grant_waits := true;
+    else
+      grant_steals := any_candidate & !grant_fit;
+      if grant_can_share then
+        start_shared(next_shared_e2, grant_queue, true, grant_count);
+      else
+        lane_used := true;
+        lane_row := grant_queue;
+        next_e2.work.grant := true;
+        next_e2.work.grant_count := grant_count;
+      end;
+    end;
+  end;
+  stolen := grant_steals;
+
+  -- E1 scan placement: the held offer, or the scan's new one
+  if scan_waited then
+    scan_queue := held_offer;
+  else
+    scan_queue := offer;
+  end;
+  scan_placed := false;
+  scan_contend := false;
+  scan_steals := false;
+  if scan_queue < QUEUES then
+    lane_free := !grant_valid | grant_quiet;
+    steal_free := !grant_valid | grant_zero | (grant_into_e2 & !grant_merge);
+    scan_can_share := !grant_new & !lane_held(scan_queue);
+    scan_fit := false;
+    if any_candidate then
+      scan_fit := scan_can_share & clear_for(enqueue_queue, scan_queue)
+                & (enqueue_window | in_window(scan_queue));
+    end;
+    if lane_free & any_candidate & enqueue_queue = scan_queue then
+      next_e2.work.scan := true;
+      scan_placed := true;
+    elsif lane_free & !any_candidate then
+      lane_used := true;
+      lane_row := scan_queue;
+      next_e2.work.scan := true;
+      scan_placed := true;
+    elsif lane_free & any_candidate & scan_fit then
+      start_shared(next_shared_e2, scan_queue, false, 0);
+      scan_placed := true;
+    elsif scan_waited & steal_free & any_candidate then
+      scan_contend := true;
+      if scan_turn then
+        scan_steals := true;
+        scan_placed := true;
+        if lane_held(scan_queue) then
+          lane_used := true;
+          lane_row := scan_queue;
+          next_e2.work.scan := true;
+        else
+          start_shared(next_shared_e2, scan_queue, false, 0);
+        end;
+      end;
+    end;
+  end;
+  stolen := stolen | scan_steals;
+
+  -- the enqueue queue takes the bank lane unless the bank is taken from it, and merges its heads
+  if any_candidate & !stolen then
     lane_used := true;
     lane_row := enqueue_queue;
-  end;
-
-  -- merge and pop the heads of the enqueue queue
-  if any_candidate & !grant_blocks & lane_row = enqueue_queue then
     for l: source_t do
       if candidate[l] then
         if fifo[l].head.queue = enqueue_queue then
@@ -825,35 +964,11 @@ begin
     pick_pointer := (picked + 1) % SOURCES;
   end;
 
-  -- E1 scan placement, beside the grant's and never in the grant's bank
-  lane_needs_read := false;
-  if lane_used then
-    lane_needs_read := !in_window(lane_row);
-  end;
-  if offer < QUEUES & !grant_valid then
-    if any_candidate & enqueue_queue = offer then
-      next_e2.work.scan := true;
-    elsif !any_candidate then
-      lane_used := true;
-      lane_row := offer;
-      lane_needs_read := !in_window(offer);
-      next_e2.work.scan := true;
-    elsif in_window(enqueue_queue) & !in_bank_lane(offer) & clear_for(enqueue_queue) then
-      next_shared_e2.valid := true;
-      next_shared_e2.row := offer;
-      next_shared_e2.read := true;
-      for l: source_t do
-        next_shared_e2.work.enqueue[l] := false;
-      end;
-      next_shared_e2.work.grant := false;
-      next_shared_e2.work.scan := true;
-    end;
-  end;
-
-  -- E1 read
+  -- E1 reads
   reads := 0;
   undefine next_macro_out;
   if lane_used then
+    lane_needs_read := !in_window(lane_row);
     next_e2.valid := true;
     next_e2.row := lane_row;
     next_e2.read := lane_needs_read;
@@ -862,7 +977,7 @@ begin
       next_macro_out := memory[lane_row];
     end;
   end;
-  if next_shared_e2.valid then
+  if next_shared_e2.valid & next_shared_e2.read then
     reads := reads + 1;
     next_macro_out := memory[next_shared_e2.row];
   end;
@@ -870,24 +985,53 @@ begin
     error "two reads of one bank in a cycle";
   end;
 
-  -- enqueue waiting bounds: for other sources in cycles without G4, for grants in every cycle
+  -- waiting bounds: the grant takes the bank from the heads only after a wait, beside a full skid or beside an
+  -- offer that waits; beside grants that keep the rule the bank pops in one of every four cycles, and an offer waits
+  -- at most OFFER_LIMIT cycles
   for l: source_t do
     if popped[l] | !candidate[l] then
       fifo[l].waited := 0;
     else
-      if grant_blocks & !grant_held & !skid_valid then
-        error "grant took the bank lane from an enqueue beside an empty skid";
+      if grant_steals & !grant_held & !skid_valid & !scan_waited then
+        error "grant took the bank from an enqueue beside an empty skid";
       end;
       if burst_run then
         error "head of the burst waited beside grants";
       end;
-      if !grant_blocks then
+      if !stolen then
         if fifo[l].waited = SOURCES - 1 then
           error "enqueue passed over too often";
         end;
         fifo[l].waited := fifo[l].waited + 1;
       end;
     end;
+  end;
+  if any_candidate & stolen then
+    if rule_run & blocked_cycles = 3 then
+      error "bank popped no head in four cycles beside grants that keep the rule";
+    end;
+    if blocked_cycles < 3 then
+      blocked_cycles := blocked_cycles + 1;
+    end;
+  else
+    blocked_cycles := 0;
+  end;
+
+  -- the offer stays in E1 until it is placed, and the turn passes at every contention with the heads
+  if scan_contend then
+    scan_turn := !scan_turn;
+  end;
+  if scan_queue < QUEUES & !scan_placed then
+    held_offer := scan_queue;
+    if rule_run & offer_wait = OFFER_LIMIT then
+      error "offer waited too long beside grants that keep the rule";
+    end;
+    if offer_wait < OFFER_LIMIT then
+      offer_wait := offer_wait + 1;
+    end;
+  else
+    held_offer := QUEUES;
+    offer_wait := 0;
   end;
 
   -- FIFO pops and E0 writes
@@ -960,6 +1104,14 @@ begin
       undefine grant_count;
     end;
   end;
+
+  -- the scheduler's rule, from this cycle's grant
+  if new_grant < QUEUES then
+    if last_grant < QUEUES & last_grant != new_grant then
+      rule_run := false;
+    end;
+  end;
+  last_grant := new_grant;
 
   -- conditions of the bound, from this cycle's inputs
   if burst_run then

@@ -4,6 +4,13 @@ module slice_tb;
   localparam int QUEUES = 1024;
   localparam logic [63:0] EMPTY_WORD = 64'h1 << 60;
 
+  // the slice chapter's bounds for grants that keep the interface's rule: a head is popped within 16 cycles, and a
+  // queue is offered within 1,026 cycles of its active bit plus the cycles in which the scan waits, so its request is
+  // made within 1,029 cycles counted from the cycle that writes the bit
+  localparam int HEAD_WAIT_BOUND = 16;
+  localparam int REQUEST_WAIT_BOUND = 1029;
+  localparam int CREDITS_AT_HAND = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -80,6 +87,7 @@ module slice_tb;
   int model_credits;
   int owed [QUEUES];
   int errors;
+  int shown;
   int expected_grant_errors;
 
   function automatic int bank_of(int queue);
@@ -94,6 +102,7 @@ module slice_tb;
     for (int q = 0; q < QUEUES; q++) begin
       model[q] = '{head: 0, tail: 0, pending: 0, unrequested: 0, empty: 1'b1, chained: 1'b0};
       owed[q] = 0;
+      request_wait[q] = -1;
     end
   endtask
 
@@ -115,8 +124,8 @@ module slice_tb;
   int  wait_cycles [4];
   int  in_slice_queue [4][$];
   int  in_slice_ptr [4][$];
+  int  in_slice_sent [4][$];
   int  next_ptr;
-  int  initial_left [4];
   int  requests_of [QUEUES];
   int  zero_grant_rate;
   int  zero_grant_bank;
@@ -143,6 +152,36 @@ module slice_tb;
   int  forced_grant_count;
   int  requests_seen;
 
+  // fabric scheduler of the service cases, returning each credit and grant a set time after its request
+  int  credit_lag_min;
+  int  credit_lag_max;
+  int  credit_due [$];
+  int  grant_lag_min;
+  int  grant_lag_max;
+  int  grant_due [$];
+  int  grant_due_queue [$];
+  int  grant_due_count [$];
+  int  grant_last_queue;
+  bit  steady_all;
+
+  // waiting times seen at the ports
+  int  credit_pulses [4];
+  int  enqueues_sent [4];
+  int  head_wait [4];
+  int  head_wait_max [4];
+  int  lane_stall [4];
+  int  lane_stall_max [4];
+  int  request_wait [QUEUES];
+  int  request_wait_scan [QUEUES];
+  int  request_wait_max;
+  int  request_wait_queue;
+  int  credits_low_cycles;
+  int  scan_waits;
+  int  last_pop [4];
+  bit  initial_run [4];
+  int  initial_length [4];
+  int  initial_pops [4];
+
   // event rings indexed by cycle
   bit  pop_at [16][4];
   int  pop_queue_at [16][4];
@@ -155,7 +194,8 @@ module slice_tb;
   task automatic check(bit condition, string what);
     if (!condition) begin
       errors++;
-      if (errors < 20) begin
+      shown++;
+      if (shown <= 20) begin
         $display("ERROR cycle %0d: %s", cycle, what);
       end
     end
@@ -224,6 +264,10 @@ module slice_tb;
         model_credits--;
       end
 
+      if (request_seen && request_queue == q) begin
+        request_wait[q] = -1;
+      end
+
       for (int l = 0; l < 4; l++) begin
         if (pop_at[(e - 2) & 15][l] && pop_queue_at[(e - 2) & 15][l] == q) begin
           int p;
@@ -243,6 +287,14 @@ module slice_tb;
           model[q].unrequested++;
           model[q].empty = 1'b0;
         end
+      end
+
+      // the oldest unrequested packet of the queue waits from its state write on
+      if (model[q].unrequested == 0) begin
+        request_wait[q] = -1;
+      end else if (request_wait[q] < 0) begin
+        request_wait[q] = 0;
+        request_wait_scan[q] = scan_waits;
       end
     end
 
@@ -284,16 +336,43 @@ module slice_tb;
       cycle++;
       slot = cycle & 15;
 
-      // outputs of this cycle
+      // outputs of this cycle; pops are read at the fifos, because above a depth of 4 a pop can meet an initial
+      // credit in one cycle and credit_return alone cannot tell them apart
       for (int l = 0; l < 4; l++) begin
-        pops[l] = credit_return[l] && initial_left[l] == 0;
-        if (credit_return[l] && initial_left[l] > 0) begin
-          initial_left[l]--;
+        pops[l] = dut.pop_any[l];
+        check(credit_return[l] || !pops[l], $sformatf("source %0d popped without returning its credit", l));
+        credit_pulses[l] += int'(credit_return[l]);
+
+        // the first credits leave in one run of pulses, which each pop in it lengthens by a cycle
+        if (initial_run[l]) begin
+          if (credit_return[l]) begin
+            initial_length[l]++;
+            initial_pops[l] += int'(pops[l]);
+          end else if (initial_length[l] > 0) begin
+            check(initial_length[l] - initial_pops[l] == ENQ_FIFO_DEPTH,
+                  $sformatf("source %0d: %0d initial credits in a run of %0d pulses with %0d pops", l,
+                            initial_length[l] - initial_pops[l], initial_length[l], initial_pops[l]));
+            initial_run[l] = 1'b0;
+          end
+        end
+
+        // a head waits from the cycle after its fifo write or after the pop ahead of it
+        head_wait[l] = 0;
+        if (in_slice_queue[l].size() > 0) begin
+          head_wait[l] = cycle - ((in_slice_sent[l][0] + 3 > last_pop[l] + 1) ? in_slice_sent[l][0] + 3 : last_pop[l] + 1);
+        end
+        if (head_wait[l] > head_wait_max[l]) begin
+          head_wait_max[l] = head_wait[l];
+        end
+        if (watching && head_wait[l] == HEAD_WAIT_BOUND + 1 && !pops[l]) begin
+          check(1'b0, $sformatf("source %0d head not popped in %0d cycles", l, HEAD_WAIT_BOUND + 1));
         end
         pop_at[slot][l] = pops[l];
         if (pops[l]) begin
           pop_queue_at[slot][l] = in_slice_queue[l].pop_front();
           pop_ptr_at[slot][l] = in_slice_ptr[l].pop_front();
+          void'(in_slice_sent[l].pop_front());
+          last_pop[l] = cycle;
         end
       end
       if (counting) begin
@@ -328,18 +407,70 @@ module slice_tb;
       credit_at[slot] = req_credit;
       if (req_valid) begin
         requests_seen++;
-        request_credits_owed++;
         requests_of[req_queue]++;
+        if (credit_lag_min > 0) begin
+          int due;
+
+          due = cycle + $urandom_range(credit_lag_max, credit_lag_min);
+          if (credit_due.size() > 0 && due < credit_due[$]) begin
+            due = credit_due[$];
+          end
+          credit_due.push_back(due);
+        end else begin
+          request_credits_owed++;
+        end
+        if (grant_lag_min > 0) begin
+          int due;
+
+          due = cycle + $urandom_range(grant_lag_max, grant_lag_min);
+          if (grant_due.size() > 0 && due < grant_due[$]) begin
+            due = grant_due[$];
+          end
+          grant_due.push_back(due);
+          grant_due_queue.push_back(req_queue);
+          grant_due_count.push_back(req_count);
+        end
       end
       model_cycle(cycle - 1, req_valid, req_queue, req_count, req_head, req_head_valid, link_valid, link_addr, link_next);
+
+      // waiting for a request counts only while the slice holds the credits that every class needs, and the bound
+      // grows by each cycle in which the scan waits for an offer in e1 (scan_waited in the cycle after)
+      scan_waits += int'(dut.scan_waited);
+      if (model_credits >= CREDITS_AT_HAND) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          if (request_wait[q] >= 0) begin
+            request_wait[q]++;
+            if (request_wait[q] - (scan_waits - request_wait_scan[q]) > request_wait_max) begin
+              request_wait_max = request_wait[q] - (scan_waits - request_wait_scan[q]);
+              request_wait_queue = q;
+            end
+            if (watching && request_wait[q] - (scan_waits - request_wait_scan[q]) == REQUEST_WAIT_BOUND + 1) begin
+              check(1'b0, $sformatf("queue %0d unrequested for over %0d cycles with credits at hand, %0d of them scan waits",
+                                    q, request_wait[q] - 1, scan_waits - request_wait_scan[q]));
+            end
+          end
+        end
+      end else begin
+        credits_low_cycles++;
+      end
 
       // classifier side of the enqueue credit loop
       credit_seen <= credit_return;
       for (int l = 0; l < 4; l++) begin
         source_credits[l] += credit_seen[l];
+        check(source_credits[l] + in_slice_queue[l].size() <= ENQ_FIFO_DEPTH,
+              $sformatf("source %0d holds %0d credits with %0d enqueues in the slice", l, source_credits[l], in_slice_queue[l].size()));
       end
       for (int l = 0; l < 4; l++) begin
         stage1_valid[l] <= 1'b0;
+        if (wait_cycles[l] == 0 && to_send_queue[l].size() > 0 && source_credits[l] == 0) begin
+          lane_stall[l]++;
+          if (lane_stall[l] > lane_stall_max[l]) begin
+            lane_stall_max[l] = lane_stall[l];
+          end
+        end else begin
+          lane_stall[l] = 0;
+        end
         if (wait_cycles[l] > 0) begin
           wait_cycles[l]--;
         end else if (source_credits[l] > 0 && to_send_queue[l].size() > 0) begin
@@ -347,11 +478,13 @@ module slice_tb;
 
           q = to_send_queue[l].pop_front();
           source_credits[l]--;
+          enqueues_sent[l]++;
           stage1_valid[l] <= 1'b1;
           stage1_queue[l] <= 10'(q);
           stage1_ptr[l] <= 14'(next_ptr);
           in_slice_queue[l].push_back(q);
           in_slice_ptr[l].push_back(next_ptr & 16'h3fff);
+          in_slice_sent[l].push_back(cycle);
           next_ptr++;
           if (gap[l].size() > 0) begin
             wait_cycles[l] = gap[l].pop_front();
@@ -363,7 +496,12 @@ module slice_tb;
       stage2_ptr <= stage1_ptr;
 
       // request credits
-      if (request_credits_owed > 0 && !hold_credits && ($urandom_range(3) != 0)) begin
+      if (credit_lag_min > 0) begin
+        req_credit <= credit_due.size() > 0 && credit_due[0] <= cycle + 1;
+        if (credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+          void'(credit_due.pop_front());
+        end
+      end else if (request_credits_owed > 0 && !hold_credits && ($urandom_range(3) != 0)) begin
         req_credit <= 1'b1;
         request_credits_owed--;
       end else begin
@@ -371,6 +509,7 @@ module slice_tb;
       end
 
       // grants for requested packets
+      grant_last_queue = (grant_valid && grant_count != 0) ? int'(grant_queue) : -1;
       grant_valid <= 1'b0;
       if (steady_queues.size() > 0) begin
         int q;
@@ -379,10 +518,27 @@ module slice_tb;
         steady_index++;
         grant_valid <= 1'b1;
         grant_queue <= 10'(q);
-        grant_count <= (owed[q] > 0) ? 14'd1 : 14'd0;
-        if (owed[q] > 0) begin
-          owed[q]--;
+        if (steady_all) begin
+          grant_count <= 14'(owed[q]);
+          owed[q] = 0;
+        end else begin
+          grant_count <= (owed[q] > 0) ? 14'd1 : 14'd0;
+          if (owed[q] > 0) begin
+            owed[q]--;
+          end
         end
+      end else if (grant_due.size() > 0 && grant_due[0] <= cycle + 1 &&
+                   !(grant_last_queue >= 0 && grant_last_queue != grant_due_queue[0] &&
+                     bank_of(grant_last_queue) == bank_of(grant_due_queue[0]))) begin
+        int q;
+
+        // no grants for two queues of one bank in consecutive cycles, as the fabric scheduler keeps it
+        void'(grant_due.pop_front());
+        q = grant_due_queue.pop_front();
+        grant_valid <= 1'b1;
+        grant_queue <= 10'(q);
+        grant_count <= 14'(grant_due_count[0]);
+        owed[q] -= grant_due_count.pop_front();
       end else if (forced_grant_count >= 0) begin
         grant_valid <= 1'b1;
         grant_queue <= 10'(forced_grant_queue);
@@ -476,12 +632,18 @@ module slice_tb;
     model_credits = 0;
     for (int l = 0; l < 4; l++) begin
       source_credits[l] = 0;
-      initial_left[l] = ENQ_FIFO_DEPTH;
+      credit_pulses[l] = 0;
+      enqueues_sent[l] = 0;
       wait_cycles[l] = 0;
       to_send_queue[l].delete();
       gap[l].delete();
       in_slice_queue[l].delete();
       in_slice_ptr[l].delete();
+      in_slice_sent[l].delete();
+      last_pop[l] = 0;
+      initial_run[l] = 1'b1;
+      initial_length[l] = 0;
+      initial_pops[l] = 0;
     end
     sent_cycle.delete();
     sent_queue.delete();
@@ -494,6 +656,11 @@ module slice_tb;
       end
     end
     request_credits_owed = 0;
+    credit_due.delete();
+    grant_due.delete();
+    grant_due_queue.delete();
+    grant_due_count.delete();
+    steady_queues.delete();
     forced_grant_count = -1;
     grant_rate = 0;
     zero_grant_rate = 0;
@@ -513,6 +680,12 @@ module slice_tb;
   task automatic check_state();
     int mismatches;
 
+    // a result that a younger update of its queue takes by forwarding is not written, so the macros hold the newest
+    // word of every queue only once the scan has stopped offering
+    for (int c = 0; c < 1000 && packets_unrequested(); c++) begin
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
     mismatches = 0;
     for (int q = 0; q < QUEUES; q++) begin
       logic [63:0] stored;
@@ -565,11 +738,158 @@ module slice_tb;
     check(pops_in_window >= minimum, $sformatf("%s throughput %0d below %0d", name, pops_in_window, minimum));
   endtask
 
+  // service cases: each starts from a core reset of the specification's minimum length
+  string case_name;
+  int    case_errors;
+  int    case_requests;
+  int    case_scan_waits;
+  bit    watching;
+
+  task automatic begin_case(string name);
+    case_name = name;
+    case_errors = errors;
+    shown = 0;
+    start_after_reset(32);
+    credit_lag_min = 1;
+    credit_lag_max = 4;
+    grant_lag_min = 0;
+    grant_lag_max = 0;
+    steady_all = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      head_wait[l] = 0;
+      head_wait_max[l] = 0;
+      lane_stall[l] = 0;
+      lane_stall_max[l] = 0;
+    end
+    request_wait_max = 0;
+    request_wait_queue = 0;
+    credits_low_cycles = 0;
+    case_requests = requests_seen;
+    case_scan_waits = scan_waits;
+    watching = 1'b1;
+  endtask
+
+  function automatic bit sources_busy();
+    for (int l = 0; l < 4; l++) begin
+      if (to_send_queue[l].size() > 0 || in_slice_queue[l].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit packets_unrequested();
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model[q].unrequested > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // waits until every enqueue is popped, every packet requested and every credit and grant returned, or the limit
+  task automatic settle(int limit);
+    for (int c = 0; c < limit; c++) begin
+      if (!sources_busy() && !packets_unrequested() && credit_due.size() == 0 && grant_due.size() == 0) begin
+        break;
+      end
+      @(posedge clk);
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  // waits while the sources still send, at most the limit
+  task automatic wait_sent(int limit);
+    for (int c = 0; c < limit && sources_busy(); c++) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic end_case();
+    int unrequested;
+    int first;
+
+    unrequested = 0;
+    first = -1;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model[q].unrequested > 0) begin
+        unrequested++;
+        if (first < 0) begin
+          first = q;
+        end
+      end
+    end
+    check(unrequested == 0, $sformatf("%0d queues still hold unrequested packets at the end, the first queue %0d", unrequested,
+                                      first));
+    check(!sources_busy(), "enqueues never popped");
+    for (int l = 0; l < 4; l++) begin
+      check(head_wait_max[l] <= HEAD_WAIT_BOUND,
+            $sformatf("source %0d head waited %0d cycles, bound %0d", l, head_wait_max[l], HEAD_WAIT_BOUND));
+    end
+    check(request_wait_max <= REQUEST_WAIT_BOUND,
+          $sformatf("queue %0d waited %0d cycles for a request beyond the scan's waits, bound %0d", request_wait_queue,
+                    request_wait_max, REQUEST_WAIT_BOUND));
+    check_state();
+    watching = 1'b0;
+    $display("%s: requests %0d, longest request wait beyond scan waits %0d (queue %0d), scan waits %0d", case_name,
+             requests_seen - case_requests, request_wait_max, request_wait_queue, scan_waits - case_scan_waits);
+    $display("%s: longest head wait %0d %0d %0d %0d, longest lane stall %0d %0d %0d %0d, cycles short of credits %0d", case_name,
+             head_wait_max[0], head_wait_max[1], head_wait_max[2], head_wait_max[3], lane_stall_max[0], lane_stall_max[1],
+             lane_stall_max[2], lane_stall_max[3], credits_low_cycles);
+    if (errors == case_errors) begin
+      $display("TEST %s PASS", case_name);
+    end else begin
+      $display("TEST %s FAIL (%0d errors)", case_name, errors - case_errors);
+    end
+    credit_lag_min = 0;
+    grant_lag_min = 0;
+  endtask
+
+  // the queues of this slice that 128 random fabric destinations of all four slices reach: 32 destinations spread
+  // over the slice's scan groups, in every class, leaving out one destination
+  task automatic workload_queues(output int queues [$], input int avoid);
+    int destinations [$];
+
+    queues.delete();
+    while (destinations.size() < 32) begin
+      int d;
+
+      d = $urandom_range(127);
+      if (d != avoid && !(d inside {destinations})) begin
+        destinations.push_back(d);
+        for (int c = 0; c < 8; c++) begin
+          queues.push_back(8 * d + c);
+        end
+      end
+    end
+  endtask
+
+  // one lane's share of random single-cell starts over all four slices: a start to this slice in a cycle with the
+  // given chance, and a lane that waits for a credit stops its later starts as the classifier's lane does
+  task automatic random_share(int source, int cycles, int percent, int queues [$]);
+    int last;
+
+    last = -1;
+    for (int c = 0; c < cycles; c++) begin
+      if ($urandom_range(99) < percent) begin
+        if (last >= 0) begin
+          gap[source].push_back(c - last - 1);
+        end
+        to_send_queue[source].push_back(queues[$urandom_range(queues.size() - 1)]);
+        last = c;
+      end
+    end
+    if (last >= 0) begin
+      gap[source].push_back(0);
+    end
+  endtask
+
   initial begin
     int data;
     bit error;
     int q_burst;
     int q_other;
+    int queues [$];
 
     errors = 0;
     expected_grant_errors = 0;
@@ -651,7 +971,7 @@ module slice_tb;
     check_state();
 
     // a grant to other queues of the bursting bank in every cycle; every head of the burst is popped in the
-    // cycle it becomes valid, and a blocked grant waits instead of taking the bank lane
+    // cycle it becomes valid, no grant takes the bank lane, and at most the grant that meets the first head waits
     grant_rate = 0;
     for (int round = 0; round < 2; round++) begin
       int stolen_before;
@@ -679,7 +999,7 @@ module slice_tb;
       $display("  heads waiting %0d, grants held %0d, slots stolen %0d", head_waits, held_grants - held_before, stolen_grants - stolen_before);
       check(head_waits == 0, $sformatf("burst heads waited %0d cycles beside grants", head_waits));
       check(stolen_grants == stolen_before, "grant took the bank lane from the burst");
-      check(held_grants > held_before, "no grant waited for the burst's first head");
+      check(held_grants - held_before <= 1, $sformatf("%0d grants waited beside the burst", held_grants - held_before));
       wait_idle(30);
       check_state();
     end
@@ -746,6 +1066,104 @@ module slice_tb;
     grant_rate = 0;
     repeat (60) @(posedge clk);
     check_state();
+
+    // three queues of class 6 in two scan groups (VOQs 0x09e, 0x03e and 0x05e of slice 3), a packet a cycle on one
+    // lane each, every request granted and its credit returned one cycle later
+    begin_case("scan_three_queues");
+    credit_lag_max = 1;
+    grant_lag_min = 1;
+    grant_lag_max = 1;
+    for (int i = 0; i < 1500; i++) begin
+      to_send_queue[0].push_back(38);
+      to_send_queue[1].push_back(14);
+      to_send_queue[2].push_back(22);
+    end
+    wait_sent(3000);
+    settle(2000);
+    $display("scan_three_queues: requests of queues 38, 14 and 22: %0d %0d %0d", requests_of[38], requests_of[14], requests_of[22]);
+    end_case();
+
+    // this slice's share of four random single-cell starts a cycle to 128 destinations of all four slices (its 32
+    // destinations in every class), credits back in 1 to 4 cycles and every request granted 1 to 8 cycles later
+    begin_case("scan_workload");
+    grant_lag_min = 1;
+    grant_lag_max = 8;
+    workload_queues(queues, -1);
+    for (int l = 0; l < 4; l++) begin
+      random_share(l, 3000, 25, queues);
+    end
+    wait_sent(4000);
+    settle(2000);
+    end_case();
+
+    // a grant of one packet in every cycle to a backlog of requested packets in bank 2 (VOQ 0xbfd of slice 3), beside
+    // the random starts of the workload
+    begin_case("grant_stream_backlog");
+    burst(765, 400, 4'b1111);
+    settle(1000);
+    steady_queues.push_back(765);
+    workload_queues(queues, 765 / 8);
+    for (int l = 0; l < 4; l++) begin
+      random_share(l, 1500, 25, queues);
+    end
+    wait_sent(1600);
+    steady_queues.delete();
+    settle(2000);
+    end_case();
+
+    // a grant of 0 to an idle queue of bank 0 in every cycle (VOQ 0xfef of slice 1), beside 0.2 single-cell packets a
+    // cycle to the 32 queues of one scan group
+    begin_case("zero_grant_stream");
+    steady_queues.push_back(1023);
+    queues.delete();
+    for (int q = 0; q < 32; q++) begin
+      queues.push_back(q);
+    end
+    for (int l = 0; l < 4; l++) begin
+      random_share(l, 2000, 5, queues);
+    end
+    wait_sent(2100);
+    steady_queues.delete();
+    settle(2000);
+    end_case();
+
+    // a same-queue burst from all four lanes with a grant to its queue in every cycle, of all its requested packets
+    // or 0, and now and then a packet of another queue of the same bank
+    begin_case("burst_grant_stream");
+    q_burst = queue_of(3, 10);
+    q_other = queue_of(3, 77);
+    steady_queues.push_back(q_burst);
+    steady_all = 1'b1;
+    for (int i = 0; i < 1500; i++) begin
+      for (int l = 0; l < 4; l++) begin
+        to_send_queue[l].push_back((l == 0 && i % 250 == 10) ? q_other : q_burst);
+      end
+    end
+    wait_sent(1600);
+    steady_queues.delete();
+    settle(2000);
+    $display("burst_grant_stream: requests of the burst queue %0d, of the other queue %0d", requests_of[q_burst], requests_of[q_other]);
+    end_case();
+
+    // enqueues waiting on every source from the release of a core reset, so that the first pops meet the return of
+    // the initial credits; every source must end with exactly ENQ_FIFO_DEPTH credits
+    begin_case("initial_credits");
+    grant_lag_min = 1;
+    grant_lag_max = 8;
+    burst(queue_of(4, 20), 24, 4'b1111);
+    workload_queues(queues, -1);
+    for (int l = 0; l < 4; l++) begin
+      random_share(l, 40, 100, queues);
+    end
+    settle(1000);
+    repeat (10) @(posedge clk);
+    for (int l = 0; l < 4; l++) begin
+      $display("initial_credits: source %0d saw %0d credit returns for %0d enqueues and holds %0d credits", l, credit_pulses[l],
+               enqueues_sent[l], source_credits[l]);
+      check(credit_pulses[l] - enqueues_sent[l] == ENQ_FIFO_DEPTH && source_credits[l] == ENQ_FIFO_DEPTH,
+            $sformatf("source %0d ends with %0d credits, expected %0d", l, credit_pulses[l] - enqueues_sent[l], ENQ_FIFO_DEPTH));
+    end
+    end_case();
 
     check(sent_cycle.size() == 0, $sformatf("%0d grants never placed", sent_cycle.size()));
     $display("requests %0d, shared grants %0d, held grants %0d, stolen slots %0d, longest grant delay %0d, errors %0d",
