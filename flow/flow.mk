@@ -94,8 +94,10 @@ report_layout:
 # buffer, with a clock slew over ECO_CLOCK_SLEW at any corner, get one of their own; the margins are in ps, the slew margin in percent
 ECO_CLOCK_REACH ?= 25
 ECO_CLOCK_SLEW ?= 150
-# a later round takes far registers whose clock pins still miss the 60 ps limit at TT (about 75 ps at SS)
-ECO_CLOCK_SLEW_REG ?= $(if $(filter 1,$(ECO_ROUND)),$(ECO_CLOCK_SLEW),75)
+# a later round takes far registers whose clock pins still miss the 60 ps limit at TT (about 75 ps at SS). The
+# classifier's rebuild (layout_13) left g_lane[0].u_lane.mid_data[34] at 69.3 ps at TT, 30 um from its branch
+# buffer, under 75 ps in the edit session's own extraction, so its fourth round takes 65 ps
+ECO_CLOCK_SLEW_REG ?= $(if $(filter 1,$(ECO_ROUND)),$(ECO_CLOCK_SLEW),$(if $(and $(filter voq_classifier,$(LEVEL)),$(filter 4 5,$(ECO_ROUND))),65,75))
 # the top's round 1 read 14 slew misses on its estimate and 84 on the extraction of its route (layout_9), most
 # on its repair buffers' long wires, so the top repairs with the larger margin
 ECO_SLEW_MARGIN ?= $(if $(filter voq_writer,$(LEVEL)),20,10)
@@ -110,7 +112,8 @@ ECO_CHECK_THREADS ?= 2
 ECO_CORNER_CHECK ?= $(if $(filter voq_slice,$(LEVEL)),0,1)
 # Round 1 starts from the base route; a later round (ECO_ROUND=2 ...) starts from the previous round's
 # eco/6_final and writes the eco variant again, so that a round repairs on the parasitics of the last
-# one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level
+# one's routing. ECO_ROUNDS is how many rounds `eco` runs for the level at most, since a round whose edit
+# changes no net ends the stage on the round before it
 ECO_ROUNDS ?= $(if $(filter voq_classifier,$(LEVEL)),5,$(if $(filter voq_writer,$(LEVEL)),3,1))
 ECO_ROUND ?= 1
 ECO_FROM = $(if $(filter 1,$(ECO_ROUND)),../base,../eco)
@@ -130,10 +133,11 @@ ECO_REROUTE_ONLY ?= 0
 # ECO_REPEATER_SLEW ps at any corner and whose wire is at least ECO_REPEATER_MIN_UM long, and changes nothing
 # else (flow/scripts/eco_repair.tcl). At the top, 250 ps chose 138 nets, 133 of them over 140 um; 290 ps
 # leaves 30 ps below the 320 ps limit and chooses fewer, so that fewer nets are routed again
-# The top's third round is such a round (layout_12)
-ECO_REPEATERS ?= $(if $(and $(filter voq_writer,$(LEVEL)),$(filter 3,$(ECO_ROUND))),1,0)
+# The top's third round is such a round (layout_12), and so is the classifier's fifth, for a scan flop's QN
+# that drives 28 um of wire (0.333 ns at SS in layout_13), which repair_design left in three rounds
+ECO_REPEATERS ?= $(if $(or $(and $(filter voq_writer,$(LEVEL)),$(filter 3,$(ECO_ROUND))),$(and $(filter voq_classifier,$(LEVEL)),$(filter 5,$(ECO_ROUND)))),1,0)
 ECO_REPEATER_SLEW ?= 290
-ECO_REPEATER_MIN_UM ?= 100
+ECO_REPEATER_MIN_UM ?= $(if $(filter voq_classifier,$(LEVEL)),20,100)
 # nets whose loads have less hold slack (ps, at any corner) keep their wires
 ECO_REPEATER_HOLD ?= 50
 # the variant that a round writes; a later round reads the eco variant's previous round (ECO_FROM)
@@ -152,7 +156,12 @@ ECO_OBJECTS = $(WORK_HOME)/objects/asap7/$(LEVEL)/$(ECO_VARIANT)/eco
 ECO_STEM = 6_0_eco$(if $(filter 1,$(ECO_ROUND)),,_round$(ECO_ROUND))
 eco:
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$round eco_edit eco_route || exit 1; \
+	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$round eco_edit || exit 1; \
+	  if [ $$round -gt 1 ] && [ -f $(ECO_OBJECTS)/unchanged ]; then \
+	    echo "ECO round $$round changed no net, so round $$((round - 1)) is the final one"; \
+	    break; \
+	  fi; \
+	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$round eco_route || exit 1; \
 	done
 
 eco_edit:

@@ -537,4 +537,7 @@ close $out
 set out [open [file join $work touched.txt] w]
 puts $out [join $touched \n]
 close $out
+if { [llength $touched] == 0 } {
+  close [open [file join $work unchanged] w]
+}
 close $report
