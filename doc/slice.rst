@@ -139,15 +139,15 @@ The names below are those of the RTL. Bank registers exist once per bank.
    * - ``active``
      - cleared by the sweep
      - 1,024 bits, set for a queue with unrequested packets
-   * - ``scan_group_*``, ``scan_pointer``, ``same_group``
+   * - ``scan_group_*``
      - valid 0
-     - the group stage of the scan, with the picked group's bit pointer
-   * - ``scan_offer_*``, ``offer_pointer``
-     - valid 0, pointer 0
-     - the offer, and the bit after it
-   * - ``group_pointer``, ``bit_pointer`` (32, one a group)
+     - the group that the scan walks
+   * - ``scan_offer_*``
+     - valid 0
+     - the offer
+   * - ``group_pointer``, ``bit_pointer``
      - 0
-     - the rotating pointers of the scan
+     - the group after the walked one, and the bit at which the walk goes on
    * - ``request_credits``
      - 0
      - request credits held, 0 to 8
@@ -638,43 +638,46 @@ active bit of each result (at most one bank lane result and one shared result
 a cycle, in different queues). The scan treats the bitmap as 32 groups of 32
 queues, group ``i`` being queues ``32i`` to ``32i+31``.
 
-Each group has its own ``bit_pointer``. In the first stage the scan picks
-the first group at or after ``group_pointer`` that has any bit set, registers
-it in ``scan_group_*`` with that group's bit pointer in ``scan_pointer``, and
-sets ``group_pointer`` to that group plus one. In the second stage it picks
-the first set bit of the registered group, reading the bitmap as it stands,
-at or after the group's pointer, registers the queue in ``scan_offer_*`` and
-that bit plus one in ``offer_pointer``. A group that has emptied in the
-meantime gives no offer. The offer enters E1 in the next cycle, so one queue
-is offered a cycle.
-
-``bit_pointer`` of the offered group is written from ``offer_pointer`` at the
-end of the cycle in which the offer is in E1, which keeps the 32 pointers off
-the second stage's path. The first stage therefore takes ``offer_pointer``
-for a group that the offer register holds, and the second stage starts at
-``offer_pointer`` instead of ``scan_pointer`` when it offered from the same
-group in the cycle before (``same_group``). An offer that E1 does not place
-(rule S5) stays in the offer register, and both stages keep their registers
-until it is placed.
+The scan walks one group at a time. In the first stage it picks the first
+group at or after ``group_pointer`` that has any bit set, registers it in
+``scan_group_*`` and sets ``group_pointer`` to that group plus one. In the
+second stage it picks the first set bit of the registered group at or after
+``bit_pointer``, reading the bitmap as it stands, and registers the queue in
+``scan_offer_*``. While the group has a set bit above the offered one,
+``bit_pointer`` takes the offered bit plus one and the first stage keeps its
+registers, so the walk goes on in the next cycle. Otherwise ``bit_pointer``
+returns to 0 and the first stage registers its next group in the same cycle.
+A walk therefore offers the group's set bits from bit 0 upwards, one a
+cycle, and ends in the cycle that offers its highest set bit, or in a cycle
+without an offer when the bits above the latest offer have cleared in the
+meantime. The offer enters E1 in the next cycle. An offer that E1 does not
+place (rule S5) stays in the offer register, and both stages keep their
+registers until it is placed.
 
 Both stages are idle until ``sweep_done`` is set.
 
 A queue whose active bit is written 1 at the end of cycle ``t`` is offered,
-entering E1, by cycle ``t`` + 1,026, plus every cycle in which the scan waits
-for an offer in E1 meanwhile. While the queue's bit is set, its group has a
-set bit, and the first stage picks the group within 32 of its own cycles
-after the previous pick, since ``group_pointer`` passes every other group at
-most once in between. Each offer from the group moves the group's pointer
-past the offered bit, so the bits between the pointer and the queue's bit are
-offered at most once each before it, and the queue is offered at the latest
-from the 32nd pick of its group, 1,024 cycles of the first stage after the
-bit is set. The bound needs only ``sweep_done``, because the bit stays set
-until a request is made. While the fabric scheduler keeps its grant rule,
-each offer waits in E1 for at most 12 cycles (section Enqueue progress
-beside grants). An offer that E1 places but the request gate refuses, for
-want of the credits its class needs, leaves the bit set, and the bound
-starts again. Stepping B1 changes the scan while the slice holds fewer than
-two request credits (specification, section Stepping B1).
+entering E1, by cycle ``t`` + 1,025, plus every cycle in which the scan waits
+for an offer in E1 meanwhile. A walk lasts at most 32 cycles, because each of
+its offers is of a higher bit than the one before, and a cycle without an
+offer ends it. The queue's bit stays set until a request is made, so
+``group_pointer`` reaches the queue's group after at most one walk of every
+other group. Let ``k`` be the queue's bit in its group. If the walk in
+progress at ``t`` + 1 is of the queue's group and has not passed bit ``k``,
+it offers the queue within 32 cycles. If it has passed bit ``k``, it ends
+within 31 - ``k`` cycles, the walks of the 31 other groups take at most 992
+cycles, and the next walk of the queue's group offers it within ``k`` + 1
+cycles. If the walk in progress is of another group, it and the walks of at
+most 30 further groups take at most 992 cycles, and the walk of the queue's
+group offers it within 32. In every case the second stage offers the queue
+within 1,024 cycles from ``t`` + 1. The bound needs only ``sweep_done``.
+While the fabric scheduler keeps its grant rule, each offer waits in E1 for
+at most 12 cycles (section Enqueue progress beside grants). An offer that E1
+places but the request gate refuses, for want of the credits its class needs,
+leaves the bit set, and the queue is offered again within the same bound.
+Every walk offers every bit that is set when the walk reaches it, so the
+bound holds for every class whatever the request credits, which is what
+stepping B1's request gate needs (specification, section Stepping B1).
 
 An offer can be stale, because the bitmap changes only in E4. A stale offer
 whose queue has no unrequested packet in E3 makes no request and leaves the

@@ -417,13 +417,6 @@ interface manual (*Requests and request credits*, *Invalid map entry flag*).
      - ``request_threshold`` is 1 when bits [2:1] of ``e3_scan_queue`` are
        both set, else 2
      - NOR2 and NAND2 in each slice, no flop
-   * - last-credit scan (slice)
-     - with fewer than two credits the scan walks one group of 32 queues at
-       a time, so every waiting class 6 or 7 queue is offered
-     - ``credits_low`` and ``group_hold`` in ``u_scan``, bits 31, 0 and 1 of
-       ``group_bits`` forced and the walk started at ``offer_pointer`` while
-       ``credits_low`` is set
-     - about 17 NAND2, NOR2, INV and AOI21 in each slice, no flop
    * - invalid map entry flag (classifier)
      - a start whose map entry has bit 31 clear sets ``CLS_STATUS[0]``, and
        a write to ``CLS_STATUS`` clears it unless a start sets it in the same
@@ -444,43 +437,14 @@ replaces the inverted bit 0 on that AND3 with ``~(c[0] & q[2] & q[1])``, a
 NOR2 of the class bits' inverted flop outputs into a NAND2 with ``c[0]``.
 Nothing downstream of the AND3 changes.
 
-**Last-credit scan.** A queue that the gate refuses keeps its active bit.
-A0's scan keeps a bit pointer for each group, so the refused queues of a
-group are offered in turn with its other queues, but a walk over the groups
-that starts at each group's own pointer covers a group only from that
-pointer up. B1 sets ``credits_low`` while ``request_credits`` is below 2, and
-meanwhile the second scan stage starts at ``offer_pointer``, the bit after
-the latest offer of any group, instead of the group's own pointer, bits 31, 0
-and 1 of every group read as set, and ``group_pointer`` advances only in the
-cycle after an offer of bit 31 (``group_hold``). The scan then walks the
-group's set bits upwards to bit 31, offers bits 0 and 1 while the group stage
-moves on, and starts the next group at bit 2. Bits 0 and 1 are classes 0 and
-1, which cannot request then. A walk takes one scan cycle for each set bit
-from 2 to 30 plus three, so at most 32, and the groups with an active bit are
-walked in turn. A waiting class 6 or 7 queue is therefore offered within 32
-scan cycles for every group of the slice with an active bit, 1,024 at most,
-from the cycle its bit is set, plus one walk for each group that gains its
-first active bit ahead of ``group_pointer`` in that time. Scan cycles are
-clock cycles except while the scan waits for an offer that E1 has not placed,
-which lasts at most 12 cycles for each offer while the fabric scheduler keeps
-its grant rule. The offer is requested unless another class 6 or 7 request
-has taken the credit, and the queue is then offered in its group's next walk.
-With two or more credits the scan is A0's.
-
-The new logic reads registers only (``request_credits`` bits 1 to 3,
-``offer_queue[4:0]``), apart from the three forced bits, which join
-``group_bits`` after the word multiplexer, and the start select, where
-``credits_low`` joins ``same_group``, a register, ahead of the start
-multiplexer. On the first layout pass, with one shared bit pointer, the
-three forced bits had at least 105 ps of setup slack at the slow corner and
-``group_pointer`` at least 97 ps, and the worst scan path (14 ps) ran through
-the word multiplexer's select. Mapped onto the spare kinds over A0's nets,
-the scan's terms took 16 gates there: about three for ``credits_low``, six
-for the forced bits, because an OR of two nets whose inverses A0 does not
-carry takes two gates, and seven for the decode of bit 31, ``group_hold`` and
-the gated load of ``group_pointer``. The start select adds an OR2. With the
-request gate, whose counter bit 0 may be at hand only inverted, the slice's
-patch is then about 20 gates.
+**Last credit and the scan.** A queue that the gate refuses keeps its active
+bit. A0's scan walks one group of 32 queues at a time and offers every set bit
+of the group from bit 0 upwards, so a waiting class 6 or 7 queue is offered
+within the scan's bound (*Slice pipeline*, section Scan) whatever the other
+queues' classes and the credits held. B1 therefore leaves the scan as it is.
+The offer is requested unless another class 6 or 7 request has taken the
+credit, and the queue is then offered again within the same bound. The request
+gate is then the slice's whole patch, the NOR2 and NAND2 above.
 
 **Invalid map entry flag.** Each lane forms ``invalid_start`` in its east
 stage from ``pb_wr_valid``, the start bit of ``pb_wr_sideband`` and bit 31 or
@@ -497,5 +461,5 @@ from the clock in the kit's typical view) and crosses from the lane to the
 register block. No other path of the level changes.
 
 B1 keeps every name of A0 and adds only ``invalid_start``, ``entry_valid``,
-``status_write``, ``invalid_map``, ``credits_low`` and ``group_hold``, so the
-ECO scripts find each changed register and net by name.
+``status_write`` and ``invalid_map``, so the ECO scripts find each changed
+register and net by name.

@@ -10,11 +10,3 @@
    assign request_gate = request_credits >= request_threshold;
  
    always_comb begin
-@@ -912,6 +913,7 @@
-     .logic_rst          (logic_rst),
-     .enable             (sweep_done),
-     .hold               (scan_hold),
-+    .credits_low        (request_credits < 4'd2),
-     .bank_write_valid   (active_valid),
-     .bank_write_row     (active_row),
-     .bank_write_value   (active_value),
