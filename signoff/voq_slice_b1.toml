@@ -24,7 +24,7 @@ except = [
   "spare_3_NAND2x1_R_0", "spare_3_NOR2x1_L_1", "spare_7_AOI21x1_SL_0", "spare_7_INVx1_SL_0", "spare_7_NOR2x1_R_0",
   "spare_8_AOI21x1_L_0", "spare_8_AOI21x1_SL_1", "spare_8_INVx1_L_0", "spare_8_INVx1_SL_1"
 ]
-reason = "the sixteen spares form the class-qualified credit term of the request gate and the last-credit terms of the queue scan's pointers, and the sixteen A0 cells named first take those terms on one input pin each in place of the net that A0 gave them; no cell is added, moved or resized"
+reason = "the spares named form the class-qualified credit term of the request gate, and the A0 cells named take that term on one input pin each in place of the net that A0 gave them; no cell is added, moved or resized"
 
 [[goal]]
 figure = "cells_added"
