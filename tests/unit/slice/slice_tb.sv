@@ -5,10 +5,10 @@ module slice_tb;
   localparam logic [63:0] EMPTY_WORD = 64'h1 << 60;
 
   // the slice chapter's bounds for grants that keep the interface's rule: a head is popped within 16 cycles, and a
-  // queue is offered within 1,026 cycles of its active bit plus the cycles in which the scan waits, so its request is
-  // made within 1,029 cycles counted from the cycle that writes the bit
+  // queue is offered within 1,025 cycles of its active bit plus the cycles in which the scan waits, so its request is
+  // made within 1,028 cycles counted from the cycle that writes the bit
   localparam int HEAD_WAIT_BOUND = 16;
-  localparam int REQUEST_WAIT_BOUND = 1029;
+  localparam int REQUEST_WAIT_BOUND = 1028;
   localparam int CREDITS_AT_HAND = 2;
 
   logic clk = 1'b0;
