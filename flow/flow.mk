@@ -134,7 +134,8 @@ ECO_REROUTE_ONLY ?= 0
 # else (flow/scripts/eco_repair.tcl). At the top, 250 ps chose 138 nets, 133 of them over 140 um; 290 ps
 # leaves 30 ps below the 320 ps limit and chooses fewer, so that fewer nets are routed again
 # The top's third round is such a round (layout_12), and so is the classifier's fifth, for a scan flop's QN
-# that drives 28 um of wire (0.333 ns at SS in layout_13), which repair_design left in three rounds
+# whose routed wire runs 103 um between pins 28 um apart (0.333 ns at SS in layout_13), which repair_design
+# left in three rounds
 ECO_REPEATERS ?= $(if $(or $(and $(filter voq_writer,$(LEVEL)),$(filter 3,$(ECO_ROUND))),$(and $(filter voq_classifier,$(LEVEL)),$(filter 5,$(ECO_ROUND)))),1,0)
 ECO_REPEATER_SLEW ?= 290
 ECO_REPEATER_MIN_UM ?= $(if $(filter voq_classifier,$(LEVEL)),20,100)
