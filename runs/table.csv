@@ -83,3 +83,17 @@ layout_11,voq_writer,B1 top on the classifier's attempt 4 and layout_10's slice 
 layout_12,voq_writer,ECO round 3 (111 repeaters) route: 5 attempts to 0 router markers (flow check; setup SS flow SDC and hold FF),-91.5,,0.4,,0,,,,layout_12.rst
 layout_12,voq_writer,ECO round 3 sign-off (-j 8 --record; timing reports read; routing check ended by the kernel at 41.1 GB),,,0.4,,,,,,layout_12.rst
 layout_12,voq_slice,B1 route attempts 3 to 7 from layout_11's second (each 0 router markers; 1 to 2 new corner markers in the check; attempt 8 ended by the kernel),,,,,1,,,,layout_12.rst
+layout_13,voq_classifier,base route (flow report; rebuilt from a clean build folder),5.8,0.0,25.7,0,0,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 3 (edit session after route; setup SS and hold FF),15.3,,12.0,,0,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 3 sign-off without routing (-j 4): 25 passed; 1 slew pin (0.333 ns) and clock slew 69.3 ps at TT,,,,,,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 4 (65 ps clock threshold; edit session after route),18.6,,11.4,,0,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 5 (6 repeaters; corner check left out; edit session after route),18.6,,11.4,,0,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 5 sign-off without routing (-j 4): 26 passed; drc 1 M3.S.6,,,,,,1,,,,layout_13.rst
+layout_13,voq_slice,synth on bb505d3 (mends with per-group scan pointers),,,,,,38126,6984.1,,layout_13.rst
+layout_13,voq_slice,CI floorplan check on bb505d3 (placement),,,,,,,,55.15,layout_13.rst
+layout_13,voq_slice,global route on bb505d3 (flow report),-4.8,-10.7,14.1,0,,,,,layout_13.rst
+layout_13,voq_slice,base route on bb505d3 (ECO edit session's reading at SS and FF; cells from the flow's final report),-4.0,,5.0,,0,,5913,54.2,layout_13.rst
+layout_13,voq_slice,ECO on bb505d3 (edit session after route; setup SS and hold FF),4.3,,11.7,,0,,,,layout_13.rst
+layout_13,voq_slice,synth on 0fc2432 (shared scan pointer),,,,,,33327,6560.6,,layout_13.rst
+layout_13,voq_slice,CI floorplan check on 0fc2432 (placement),,,,,,,,52.95,layout_13.rst
+layout_13,voq_slice,global route on 0fc2432 (flow report),-16.3,,,0,,,,,layout_13.rst
