@@ -168,3 +168,52 @@ one halfway along ``_03355_`` (51.6 of 103.2 um) and five on
 ``pb_wr_data`` nets of 150 to 190 um of wire; its first attempt left 6 new
 corner markers, and the project's corner check on its second attempt was
 ended by the kernel at 37.3 GB with nothing else of size running.
+
+The slice on ``0fc2432``
+------------------------
+
+``make -f flow/flow.mk LEVEL=voq_slice NUM_CORES=8 layout`` on the
+shared-pointer scan: synthesis 33,327 cells (6,560.6 um2), a die of 98.2 x
+151.8 um (14,900 um2, within the goal of 15,300 um2), global route with no
+overflow, and 45 minutes of detailed routing to no marker. The flow's
+report at global route read -16.3 ps of setup at SS, worst on E1's paths
+into the banks' enqueue counts and out to the credit port::
+
+    g_bank[7].u_bank.e2_count[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1445.60 1461.89  -16.29 (VIOLATED)
+    g_bank[4].u_bank.e2_count[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1428.13 1444.28  -16.15 (VIOLATED)
+    credit_return[0] (output)            1304.92 1318.55  -13.63 (VIOLATED)
+
+The pop of a head now also waits for the offer's placement in
+the same cycle (an offer that takes the bank keeps the head), so the
+placement's compares sit ahead of ``pop_any``, the enqueue count and the
+credit port. The final report of the base route reads -14.6 ps of setup
+(TNS -38.3 ps) and +25.9 ps of hold at SS, and its cells 5,429 um2 with
+the macros' 2,247 um2 on the 14,660 um2 core, 52.36% utilization. The
+slice's ECO stage and sign-off were not run in this pass.
+
+.. image:: voq_slice_layout_13_routed.png
+
+The classifier's fifth round, continued
+---------------------------------------
+
+The fifth round was continued from its routed database with the project's
+corner check left out (``ECO_RESUME=1 ECO_CORNER_CHECK=0``): no router
+marker, setup +18.6 ps at SS, hold +11.4 ps at FF and no slew miss on the
+edit session's extraction. Sign-off on it without the routing check
+(``-j 4``) passed 26 checks, the slew pins and the clock slew at TT among
+them, and failed one::
+
+    FAIL  drc          3 of 4 items passed, 651 s
+          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (104.53, 44.38) in voq_classifier; stock blocks have none
+    SIGNOFF FAIL voq_classifier (not signed off): 26 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults; not run: routing, record
+
+The marker lies between the held clock net ``clknet_leaf_51_clk_regs`` and
+``net6452`` (read from the final DEF's M3 wires within 30 nm of it). Two
+further attempts routed ``net6452`` afresh with the clock net free, from a
+copy of the routed database: the first was ended by the kernel at 23 GB
+beside the slice's detailed route, the second at 49 GB with nothing else
+of size running, after its first router step had reached no marker. The
+attempt that routed the round's six marker nets stayed within memory;
+these two started from a copy of the routed database. The top's route
+check grew the same way in ``layout_12``, and the cause is not found. The classifier's signed-off database remains that of ``layout_9``,
+on the same RTL.

@@ -11,76 +11,19 @@ scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 
 ![voq_writer, the repeater round of layout_12](runs/voq_writer_layout_12_repeaters.png)
 
-**Status: closure pass in progress. `voq_slice` (`runs/layout_8.rst`) and `voq_classifier` (`runs/layout_9.rst`) are signed off (SIGNOFF PASS). The top `voq_writer` stood at SIGNOFF OPEN on its second ECO round (`runs/layout_11.rst`): every check passed, `levels` included, but its 55 slew pins round the classifier and the IR-drop `tool:` row. A third round (`runs/layout_12.rst`, commit 6086f09) put 111 repeaters halfway along the routed wires of the long nets round the classifier and took the slew pins at SS to 2 (worst 0.362 ns, listed pending), with setup met at SS and hold at +0.4 ps at FF; its sign-off run found 3 new DRC markers at the channels' corners (listed pending) and its routing check was ended by the kernel at 41 GB, so the top is not signed off on it. Stepping B1's patches route on both partitions and pass the layer comparison; B1's classifier passes every sign-off check but the goal on rerouted nets, B1's slice (SIGNOFF OPEN) now meets setup and stands open on one corner-spacing marker and that goal, and B1's top is not signed off.** The first two layout
-passes routed every level to GDS and ran `signoff run` on each in full
-(`runs/signoff_voq_slice.rst`, `runs/signoff_layout_2.rst`); every level
-failed on timing, clocks, IR drop and the unbuffered scan enable. The
-closure pass (`runs/layout_3.rst`) moved every level to a revised
-floorplan: a 126 x 91 um classifier at the east end of the middle row with
-the top's own region west of it, a 100.5 x 151.8 um slice, the clock window
-planned for the late derate, the top's edge registers on branches of the
-slices' trunks, and the fixes listed under Open below. Its clean rebuild
-(`runs/layout_4.rst`, commit d7d888d) routed both partitions with no
-marker (the classifier in 16 passes, the slice in 6, each about 4.5 hours).
-Sign-off's physical and timing checks on the classifier (no simulation,
-DRC or LVS) met setup at SS and the 1.0% IR-drop limit, and left hold at
--6.3 ps at FF, 172 slew misses behind hold buffers, lane 0's far clock sinks
-(port register skew 121 ps, clock slew 335 ps at TT) and a shift-mode miss
-through the reset bypass. The shift SDCs now hold both resets high, as the
-tester and the scan shift simulation do, which cleared the classifier's
-shift misses in sign-off's `slack`, `sdc`, `constrained` and `exceptions`
-checks. In `runs/layout_5.rst` the top was built again on the routed
-partitions' views, with its power grid kept 1.5 um off the partitions' side
-edges, and routed with no marker in six passes (38 minutes on 8 threads).
-Every level then entered the new closure ECO stage (`make -f flow/flow.mk
-LEVEL=L eco`): its edit sessions read +12.0 ps of hold at FF at every
-level and +9.8, +5.0 and +35.1 ps of setup at SS (classifier, slice, top)
-on their own extraction, but the route of the changed nets, with every
-other net held as fixed wiring, proved slow (up to two hours an attempt).
-The classifier's ECO routed with no marker on its third attempt, and
-sign-off's timing checks on it met setup (+20.8 ps at SS), brought lane 0's
-port register skew within the bar (121 to 60.2 ps) and the clock slew from
-335 to 82.4 ps at TT, and left 6 slew misses and hold at -25.1 ps at FF,
-so it needs a second round of hold repair; the top's stood at one marker on M3 at the
-classifier's edge, and the slice's was stopped. In `runs/layout_6.rst`
-sign-off's routing check on that classifier found 9,512 minimum-area and
-1,867 corner-spacing markers: the ECO sessions had extracted the database in
-place, which drops every wire patch, and the held wires carried none. With
-the patches kept, the classifier's first ECO round left 377 corner-spacing
-markers, which the router does not judge against held wiring; every route
-attempt is now checked afresh for them (`flow/scripts/eco_check.tcl`), and
-the ECO stage runs two rounds on the classifier. Those runs did not finish
-within the session (the slice's route stood at 15 markers in its third
-attempt). In `runs/layout_7.rst` the route session keeps every net
-regular and runs the router in its incremental mode, in which an unchanged
-net can give way at a marker; its passes took 25 to 40 minutes on the
-partitions. In `runs/layout_8.rst` (commit fd373a1 and the two after it)
-the slice was laid out again within its die-area goal, with global-route
-layer adjustments that lift wiring off M2 and M3: its detailed route took
-1 h 13 min in place of 4 h 45 min. Sign-off on that route failed only on
-four slew pins, and after its ECO stage (423 cells, 846 nets, routed a
-step at a time) its sign-off failed only on pending rows with nothing
-left under them; with those rows removed, `signoff run
-signoff/voq_slice.toml` gave SIGNOFF PASS (28 checks passed, 18 minutes on
-8 threads). The classifier's second ECO round
-routed with no marker once its clock leaf nets got the default rule, and
-its sign-off passed every check but hold at FF (-11.6 ps, 35 endpoints).
-In `runs/layout_9.rst` (commit cef0560 and the ones after it) the top was
-laid out again on the new slice. Its ECO, with buffers that legalization
-had carried off their wires moved back, went from -93.9 to -33.7 ps of
-setup at SS and met hold at every corner; it was not finished or signed
-off. The classifier's hold shift was traced to clock nets that the ECO
-route had rerouted, and to port budgets taken against a stale reference
-register; its fifth ECO round gave SIGNOFF PASS (28 checks, 14 minutes on 8
-threads). In `runs/layout_10.rst` the top's second ECO round buffered
-`scan_mode` (now free in the flow SDC), hung the ring node's registers on
-leaf buffers of their own (the tree builder had left their leaves up to 95
-um away), and routed long nets on M4 to M7 first: sign-off then met setup
-and hold at every corner and mode and passed the routing check, and left 55
-slew pins on nets that the first round had routed on M2 and M3 round the
-classifier, which a third round routes again. Stepping B1's route now uses
-the closure ECO's route session: both partitions' patches routed, and the
-layer comparison passes on both.
+**Status.** The slice's RTL was mended in `runs/layout_13.rst` (commits
+bb505d3 and 0fc2432): the request scan walks each group's active queues
+from bit 0 on every visit, grants and scan offers are placed so that every
+enqueue head and offer is served within the slice chapter's bounds beside
+any grant stream that keeps the interface's grant rule, and each source has
+its own count of initial enqueue credits. The slice's and the top's
+layouts and sign-offs of `layout_8` to `layout_12` below are of the previous
+slice RTL, so neither is signed off on the current RTL, and the top and
+stepping B1 are still to be laid out on the mended slice. The classifier's
+RTL is unchanged, and its SIGNOFF PASS of `layout_9` is of that RTL. In `layout_13` the classifier (RTL
+unchanged) was laid out again from a clean build folder, and the mended
+slice was laid out to its base route. Each run record in `runs/` gives its
+figures, causes and fixes, and `runs/table.csv` lists the runs.
 
 ## Targets against results
 
@@ -88,21 +31,21 @@ Figures are from the runs named in the fourth column and in the column heads, al
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) |
-|---|---|---|---|---| --- |
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes |
-| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions |
-| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) |
-| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) |
-| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) |
-| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) | `layout_13`, the mended slice RTL (commit 0fc2432) and the classifier rebuilt: flow reports and edit sessions, not sign-off, except where named |
+|---|---|---|---|---| --- | --- |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps | slice -14.6 ps at its base route (flow's final report); classifier +18.6 ps after its fifth ECO round (edit session), sign-off's `slack` passed on it |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes | slice +25.9 ps at SS at its base route; classifier +11.4 ps at FF (edit session) |
+| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions | the top bench's `workload` on the A0 RTL, replayed through the model: 3.9942; sign-off's `bench` passes in `make ci` |
+| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) | slice 33,327 (synthesis, 6,560.6 um2) |
+| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) | slice 52.36% at its base route on a 14,900 um2 die; 52.95% in the CI floorplan check |
+| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) | not run |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) | not run |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps | not run |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) | classifier: sign-off's `ir` passed |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) | not run |
+| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% | sign-off's `coverage` passes at every level in `make ci` |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) | sign-off's `mutants` passes at the top in `make ci` |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) | not run |
 
 The rate target of four packet starts a cycle, same-queue bursts included,
 holds for starts spread over the slices' banks or repeating one queue, as in
@@ -135,10 +78,12 @@ Closed:
   flat insertion and skew check (`scripts/flat_timing.sh`), and layout
   metrics (`scripts/layout_metrics.py`), each seen to fail on a bad input.
 
-Signed off in the closure pass:
+Signed off in the closure pass (the slice on its RTL before the mends of
+`layout_13`, whose database and sign-off no longer stand for the current
+RTL):
 
-- `voq_classifier`: SIGNOFF PASS on its fifth ECO round of
-  `runs/layout_9.rst` (setup +17.6 ps at SS, hold +10.5 ps at FF, clock
+- `voq_classifier` (RTL unchanged since): SIGNOFF PASS on its fifth ECO
+  round of `runs/layout_9.rst` (setup +17.6 ps at SS, hold +10.5 ps at FF, clock
   slew 34.5 ps at TT, port register skew 38.2 ps, IR drop 0.559%, die
   11,526 um2, 28.4 mW), figures in `runs/signoff.csv`; the layout metrics
   script's utilization (54.29%), threshold and spare checks pass on it,
@@ -157,10 +102,17 @@ Closed in the closure pass (built and checked, not yet signed off):
 
 - The revised floorplan, reviewed before its first placement (review table,
   rows 21 to 26, each fixed in the plan).
-- Review row 19: a grant skid bounds the wait of a burst beside a grant in
-  every cycle to zero cycles under the conditions of the slice chapter,
-  with a unit-bench case, a Murphi check and a top-bench run
-  (`burst_grants`).
+- The slice's progress beside grants and its scan (review row 19, the
+  slice chapter's sections Scan and Enqueue progress beside grants): while
+  the fabric scheduler keeps the interface's grant rule (no grants for two
+  different queues of one bank of a slice in consecutive cycles), a bank
+  pops a head in at least one of every four cycles, every head is taken
+  within 16 cycles and every offer placed within 12, and a queue is offered
+  within 1,025 cycles of its active bit plus those waits. Each source gets
+  exactly `ENQ_FIFO_DEPTH` initial credits at every depth. Six slice
+  unit-bench cases, run at depths 4, 5 and 8, failed on the RTL before the
+  mends and pass on it (`runs/layout_13.rst`), with the Murphi pipeline
+  model and the top-bench run `burst_grants`.
 - Flow SDCs (`constraints/*.flow.sdc`) that leave `scan_en` free, so that it
   is buffered and the shift paths' hold is repaired; a buffer on every
   `scan_out`. `rst_n` is timed into its synchronizer (its bound and its
@@ -184,7 +136,35 @@ Closed in the closure pass (built and checked, not yet signed off):
   configurations (`eco/`, `signoff/*_b1.toml`), run on the signed-off
   partitions in `runs/layout_10.rst`.
 
-Open (each row of `signoff/pending` gives its figure and cause):
+Open (each row of `signoff/pending` gives its figure and cause; the rows
+name the databases of `layout_11` and `layout_12`, of the slice's previous
+RTL):
+
+- The layouts on the mended slice RTL (`runs/layout_13.rst`). The slice's
+  synthesis reads 33,327 cells and 6,560.6 um2 (6,771.9 um2 before the
+  mends), and the CI floorplan check reads 52.95% utilization. At global
+  route the flow reads -16.3 ps of setup at SS, on E1's paths into the
+  banks' `e2_count` and out to `credit_return[0]`, which the mends' head,
+  grant and offer placement lengthened; the base route (45 minutes of
+  detailed routing on 8 threads, no marker) reads -14.6 ps of setup at SS
+  and +25.9 ps of hold in the flow's final report, and 52.36% utilization
+  on a 14,900 um2 die. The slice's
+  ECO and sign-off, the top on the new slice, B1's slice patch (now the
+  request gate alone, `eco/voq_slice_b1.tcl`, whose sign-off configuration's
+  except list and rerouted-net goal are still those of the previous A0
+  database) and B1's top follow.
+- The classifier's rebuild (`runs/layout_13.rst`, commit 866ce18's ECO
+  settings): five ECO rounds end at +18.6 ps of setup at SS and +11.4 ps
+  of hold at FF on the edit session's extraction, with no slew miss. Its
+  sign-off without the routing check (`-j 4`) passed 26 checks, the clock
+  slew at TT and the slew pins among them, and failed `drc` on one M3.S.6
+  corner marker at (104.53, 44.38) um, between `clknet_leaf_51_clk_regs`
+  and `net6452`, which the fifth round's route left once the project's
+  corner check had been ended by the kernel (37.3 GB). Two route attempts
+  on that net were ended by the kernel too (23 GB beside the slice's
+  route, then 49 GB alone), a memory growth of the resumed route session
+  that the top met in `layout_12` and whose cause is not yet found. The
+  routing check was not run on it.
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
   `eco_check.tcl`) runs the router a step at a time: one incremental step
