@@ -62,16 +62,17 @@ Closed:
   model-checking chapters and the review table (`doc/`), the Python reference
   model and trace checker, and two Murphi models.
 - The RTL of all three levels, frozen (`runs/rtl_freeze.rst`, with the
-  changes since: the assertions, the slice's registered sweep select and
-  its grant skid), with unit benches and the twelve-run top testbench;
-  coverage runs in CI.
+  changes since: the assertions, the slice's registered sweep select, its
+  grant skid, and the mends of `runs/layout_13.rst` to its scan, its grant
+  and offer placement and its initial credits), with unit benches and the
+  twelve-run top testbench; coverage runs in CI.
 - The flow through clock tree, routing, fill and GDS (`make layout`), with
   memories hung on the register tree, scan chains stitched gate by gate, the
   top's clock plan, HB delay cells for the classifier's hold repair, and
   reroutes that keep small congestion for detailed routing to clear.
 - Every level routed with no violation, with GDS, and a full `signoff run`
   (bench, gatesim, coverage, mutants, equivalence, LVS and DRC pass at every
-  level).
+  level), on the slice's RTL before the mends of `layout_13`.
 - The project's own checks: scan shift simulation (`scripts/scan_shift.py`,
   every chain of every level passes on the routed netlists, 28,479 flops at
   the top), four-state simulation (`tests/four_state/`), flat timing with the
