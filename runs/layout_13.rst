@@ -217,3 +217,19 @@ attempt that routed the round's six marker nets stayed within memory;
 these two started from a copy of the routed database. The top's route
 check grew the same way in ``layout_12``, and the cause is not found. The classifier's signed-off database remains that of ``layout_9``,
 on the same RTL.
+
+Sign-off's routing check on that database, run alone afterwards
+(``--only routing``, ``-j 8``, 635 s), failed::
+
+    FAIL  routing      5 of 9 items passed, 635 s
+          fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _02204_ and clknet_leaf_1_g_lane[1].u_lane.mid_clk at 12.951 48.120 um, ...
+          fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: clknet_2_0_0_g_lane[1].u_lane.mid_clk and net4185 at 20.636 44.820 um
+          fail rules/Lef58EolKeepOut/M4: 9 in .../routing/violations.txt: _02010_ and clknet_0_g_lane[1].u_lane.u_west_gate.gated_clk at 12.572 47.088 um, ...
+          fail rules/Lef58SpacingEndOfLine/M4: 3 in .../routing/violations.txt: _02010_ and clknet_0_g_lane[1].u_lane.u_west_gate.gated_clk at 12.572 47.100 um, ...
+
+Each of the 18 markers lies against a clock net that the ECO route holds
+as built, and two involve the fifth round's nets (``net_repeater_r5_5``
+and ``net4185``). The project's corner check, which frees such clock nets
+for the next attempt, was left out of the fifth round's last attempt and
+judges corner spacing alone, not the end-of-line rules on M4. These items
+stand in ``signoff/pending``.

@@ -97,3 +97,4 @@ layout_13,voq_slice,ECO on bb505d3 (edit session after route; setup SS and hold 
 layout_13,voq_slice,synth on 0fc2432 (shared scan pointer),,,,,,33327,6560.6,,layout_13.rst
 layout_13,voq_slice,CI floorplan check on 0fc2432 (placement),,,,,,,,52.95,layout_13.rst
 layout_13,voq_slice,global route on 0fc2432 (flow report),-16.3,,,0,,,,,layout_13.rst
+layout_13,voq_classifier,ECO round 5 routing check alone (-j 8): 18 markers against held clock nets,,,,,18,,,,layout_13.rst

@@ -164,8 +164,10 @@ RTL):
   corner check had been ended by the kernel (37.3 GB). Two route attempts
   on that net were ended by the kernel too (23 GB beside the slice's
   route, then 49 GB alone), a memory growth of the resumed route session
-  that the top met in `layout_12` and whose cause is not yet found. The
-  routing check was not run on it.
+  that the top met in `layout_12` and whose cause is not yet found.
+  Sign-off's routing check, run on it alone, found 18 markers, each
+  against a clock net that the ECO route holds as built (corner spacing on
+  M3 and M4, end-of-line rules on M4), listed pending.
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
   `eco_check.tcl`) runs the router a step at a time: one incremental step
