@@ -278,8 +278,9 @@ note "frozen except = \[[join $quoted {, }]\]"
 
 # only the touched nets are routed again, in a session of its own (flow/scripts/eco_route.tcl), since the router keeps
 # the design that pin access read. Access points are found here first: a spare's pins that A0 left open
-# have none in the database
-pin_access
+# have none in the database. They are found afresh for the whole die (flow/scripts/access_points.tcl)
+source [file join [file dirname [info script]] .. flow scripts access_points.tcl]
+note [fresh_pin_access $block]
 set destroyed 0
 foreach name $touched {
   set net [$block findNet $name]

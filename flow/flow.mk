@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOORPLAN_CMD ?= python3 $(PROJECT_DIR)/floorplan/floorplan.py $(LEVEL) --netlist $(RESULTS)/1_2_yosys.v --out $(WORK_HOME) \
 	$(if $(filter voq_writer,$(LEVEL)),--partitions $(PROJECT_DIR)/build/flow)
 
-.PHONY: synth floorplan global_place ci_checks place repair report layout cts clock_rebalance finish report_layout eco eco_edit eco_route abstract count clean
+.PHONY: synth floorplan global_place ci_checks place repair report layout cts clock_rebalance finish report_layout eco eco_edit eco_route eco_mend abstract count clean
 
 synth:
 	$(ORFS) synth
@@ -149,7 +149,8 @@ ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLO
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_CHECK_THREADS=$(ECO_CHECK_THREADS) ECO_CORNER_CHECK=$(ECO_CORNER_CHECK) \
 	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_LONG_NET_LAYERS=$(ECO_LONG_NET_LAYERS) ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW) \
 	ECO_REROUTE_ONLY=$(ECO_REROUTE_ONLY) ECO_REPEATERS=$(ECO_REPEATERS) ECO_REPEATER_SLEW=$(ECO_REPEATER_SLEW) \
-	ECO_REPEATER_MIN_UM=$(ECO_REPEATER_MIN_UM) ECO_REPEATER_HOLD=$(ECO_REPEATER_HOLD)
+	ECO_REPEATER_MIN_UM=$(ECO_REPEATER_MIN_UM) ECO_REPEATER_HOLD=$(ECO_REPEATER_HOLD) ECO_MEND_CLOCKS=$(ECO_MEND_CLOCKS) \
+	ECO_ACCESS_VIA_DEF=$(ECO_ACCESS_VIA_DEF)
 # The route session gives the changed nets new guides and runs the router in its incremental mode over the
 # whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
 # routing to the next one
@@ -191,6 +192,32 @@ endif
 	  [ $${attempt#r} -lt 6 ] && [ -f $(ECO_OBJECTS)/attempt_failed ] || exit 1; \
 	done
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET="do-6_report do-gds"
+
+# ECO_MEND_FROM names a routing report whose every line reads "RULE/LAYER: NET and NET at X Y um", as
+# sign-off's routing check writes it. The nets of its markers are routed afresh from the ECO's routed
+# database, whose access points are found afresh first (flow/scripts/eco_access.tcl), a clock net among
+# them left free of the route's hold so that the router judges its spacing (flow/scripts/eco_route.tcl),
+# and the result is finished as the ECO's is. Run it with the ECO_ROUND of
+# the level's last round; a line of another form stops it
+# ECO_MEND_CLOCKS=1 routes the markers' clock nets afresh too, for a marker that a mend left in place
+ECO_MEND_CLOCKS ?= 0
+# ECO_ACCESS_VIA_DEF=1 takes the routed database through DEF to drop its access points (flow/scripts/eco_access.tcl)
+ECO_ACCESS_VIA_DEF ?= 0
+ECO_ROUTED = $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco_routed.odb
+eco_mend:
+	test -s "$(ECO_MEND_FROM)"
+	test -f $(ECO_ROUTED)
+	lines=$$(grep -c . "$(ECO_MEND_FROM)"); \
+	  parsed=$$(grep -cE '^[^:]+: [^ ]+ and [^ ]+ at [0-9.]+ [0-9.]+ um$$' "$(ECO_MEND_FROM)"); \
+	  [ "$$lines" = "$$parsed" ] || { echo "$$((lines - parsed)) unparsed lines in $(ECO_MEND_FROM)"; exit 1; }
+	sed -E 's/^[^:]+: ([^ ]+) and ([^ ]+) at .*/\1\n\2/' "$(ECO_MEND_FROM)" | grep -vxE 'VDD|VSS' | sort -u \
+	  > $(ECO_OBJECTS)/release.txt
+	test -s $(ECO_OBJECTS)/release.txt
+	rm -f $(ECO_OBJECTS)/drt_iter*.odb $(ECO_OBJECTS)/afresh.txt $(ECO_PARTIAL)
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
+	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_access.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_access $(ECO_ARGS)"
+	test -f $(ECO_PARTIAL)
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_RESUME=1 eco_route
 
 # the partition's views for the top, one corner a session so that each view keeps its own clock to output.
 # write_timing_model would add the clock port's driving cell to every arc, so the views are written without it

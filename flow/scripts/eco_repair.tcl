@@ -498,9 +498,11 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 note "cells placed or resized: [llength $moving]"
 
-# access points for the new and moved cells. The router's own pin access in the route session ends in a
-# crash as it writes them back, so they are found here
-pin_access
+# access points for the new and moved cells, found afresh for the whole die (flow/scripts/access_points.tcl).
+# The router's own pin access in the route session ends in a crash as it writes them back, so they are
+# found here
+source $::env(PROJECT_DIR)/flow/scripts/access_points.tcl
+note [fresh_pin_access $block]
 
 # every net whose pins changed, or that touches a moved or resized cell, loses its wires
 set touched {}

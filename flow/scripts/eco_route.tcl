@@ -56,14 +56,28 @@ if { $resume && [file exists $release] } {
   set names [split [string trim [read $in]] \n]
   close $in
   foreach name $names {
+    # a name from sign-off's report has its brackets bare, where the database escapes those of a
+    # hierarchical name (the slice's first mend, layout_14, left every marker of such a net in place)
     set net [$block findNet $name]
-    if { $net == "NULL" || [$net getWire] == "NULL" } {
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $net == "NULL" } {
+      utl::error FLW 891 "net $name of the previous attempt's markers is not in the database"
+    }
+    set name [$net getName]
+    if { [$net getWire] == "NULL" } {
       continue
     }
     # a clock net keeps its wires and is left out of the hold below, so that the router judges its corner
     # spacing and may mend it at the marker, while the signal net of the marker gives way
+    # With ECO_MEND_CLOCKS=1 such a clock net is routed afresh as well, for a marker that a mend leaves in
+    # place with the clock net kept
     if { [$net getSigType] == "CLOCK" } {
       dict set clocks_free $name 1
+      if { [info exists ::env(ECO_MEND_CLOCKS)] && $::env(ECO_MEND_CLOCKS) == 1 } {
+        odb::dbWire_destroy [$net getWire]
+      }
       continue
     }
     odb::dbWire_destroy [$net getWire]
