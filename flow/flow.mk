@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOORPLAN_CMD ?= python3 $(PROJECT_DIR)/floorplan/floorplan.py $(LEVEL) --netlist $(RESULTS)/1_2_yosys.v --out $(WORK_HOME) \
 	$(if $(filter voq_writer,$(LEVEL)),--partitions $(PROJECT_DIR)/build/flow)
 
-.PHONY: synth floorplan global_place ci_checks place repair report layout cts clock_rebalance finish report_layout eco eco_edit eco_route eco_mend abstract count clean
+.PHONY: synth floorplan global_place ci_checks place repair report layout cts clock_rebalance finish report_layout eco eco_edit eco_route eco_mend eco_finish abstract count clean
 
 synth:
 	$(ORFS) synth
@@ -150,7 +150,7 @@ ECO_ARGS = ECO_FROM=$(ECO_FROM) ECO_ROUND=$(ECO_ROUND) ECO_CLOCK_REACH=$(ECO_CLO
 	ECO_LONG_NET_UM=$(ECO_LONG_NET_UM) ECO_LONG_NET_LAYERS=$(ECO_LONG_NET_LAYERS) ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW) \
 	ECO_REROUTE_ONLY=$(ECO_REROUTE_ONLY) ECO_REPEATERS=$(ECO_REPEATERS) ECO_REPEATER_SLEW=$(ECO_REPEATER_SLEW) \
 	ECO_REPEATER_MIN_UM=$(ECO_REPEATER_MIN_UM) ECO_REPEATER_HOLD=$(ECO_REPEATER_HOLD) ECO_MEND_CLOCKS=$(ECO_MEND_CLOCKS) \
-	ECO_ACCESS_VIA_DEF=$(ECO_ACCESS_VIA_DEF)
+	ECO_ACCESS_VIA_DEF=$(ECO_ACCESS_VIA_DEF) ECO_HOLD_CLOCKS=$(ECO_HOLD_CLOCKS)
 # The route session gives the changed nets new guides and runs the router in its incremental mode over the
 # whole database; an attempt that ends with markers, or with corner-spacing markers in the check, hands its
 # routing to the next one
@@ -195,12 +195,14 @@ endif
 
 # ECO_MEND_FROM names a routing report whose every line reads "RULE/LAYER: NET and NET at X Y um", as
 # sign-off's routing check writes it. The nets of its markers are routed afresh from the ECO's routed
-# database, whose access points are found afresh first (flow/scripts/eco_access.tcl), a clock net among
-# them left free of the route's hold so that the router judges its spacing (flow/scripts/eco_route.tcl),
-# and the result is finished as the ECO's is. Run it with the ECO_ROUND of
+# database, whose access points are found afresh first (flow/scripts/eco_access.tcl), with no clock net
+# held (flow/scripts/eco_route.tcl), so that the router judges every spacing, and the result is finished
+# as the ECO's is. Run it with the ECO_ROUND of
 # the level's last round; a line of another form stops it
 # ECO_MEND_CLOCKS=1 routes the markers' clock nets afresh too, for a marker that a mend left in place
 ECO_MEND_CLOCKS ?= 0
+# the route session holds the clock nets as built (flow/scripts/eco_route.tcl); a mend holds none
+ECO_HOLD_CLOCKS ?= 1
 # ECO_ACCESS_VIA_DEF=1 takes the routed database through DEF to drop its access points (flow/scripts/eco_access.tcl)
 ECO_ACCESS_VIA_DEF ?= 0
 ECO_ROUTED = $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco_routed.odb
@@ -217,7 +219,14 @@ eco_mend:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_access.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_access $(ECO_ARGS)"
 	test -f $(ECO_PARTIAL)
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_RESUME=1 eco_route
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_RESUME=1 ECO_HOLD_CLOCKS=0 eco_route
+
+# the check session and the final report again on the ECO's routed database, as the route's last
+# attempt ends them
+eco_finish:
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
+	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_check_finish $(ECO_ARGS)"
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET="do-6_report do-gds"
 
 # the partition's views for the top, one corner a session so that each view keeps its own clock to output.
 # write_timing_model would add the clock port's driving cell to every arc, so the views are written without it

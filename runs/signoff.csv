@@ -1,21 +1,21 @@
 name,figure,value
-voq_classifier,bench_cycles,7412
-voq_classifier,bench_starts_per_cycle,3.9938
-voq_classifier,bench_steady_end_ns,7735
+voq_classifier,bench_cycles,7396
+voq_classifier,bench_starts_per_cycle,3.9942
+voq_classifier,bench_steady_end_ns,7725
 voq_classifier,bench_steady_start_ns,4693.8
-voq_classifier,cell_area_um2,3260.09
+voq_classifier,cell_area_um2,3180.58
 voq_classifier,core_area_um2,11307.5
 voq_classifier,die_area_um2,11526.3
 voq_classifier,excepted_endpoints,2
 voq_classifier,exceptions,6
-voq_classifier,hold_slack_ns,0.010464
+voq_classifier,hold_slack_ns,0.011046
 voq_classifier,max_delays_ns,1.25
 voq_classifier,period_ns,1.25
-voq_classifier,power_mw,28.4214
-voq_classifier,setup_slack_ns,0.017595
+voq_classifier,power_mw,28.501
+voq_classifier,setup_slack_ns,0.015681
 voq_classifier,synth_cells,13648
 voq_classifier,timed_endpoints,23010
-voq_classifier,wire_length_um,250768
+voq_classifier,wire_length_um,267414
 voq_classifier_b1,bench_cycles,7244
 voq_classifier_b1,bench_starts_per_cycle,3.9943
 voq_classifier_b1,bench_steady_end_ns,7535

@@ -37,6 +37,27 @@ if { [info exists ::env(ECO_CORNER_CHECK)] && $::env(ECO_CORNER_CHECK) == 0 } {
   }
 }
 
+# A database taken through DEF (flow/scripts/eco_access.tcl) has lost its global connection rules, and
+# global_connect then ties nothing: the classifier's first mend in layout_14 left 65,816 filler supply
+# pins open. Such a database gets the base route's rules, which the power grid's script made for the level
+set rules [$block getGlobalConnects]
+if { [llength $rules] == 0 } {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db [file normalize [file join $::env(RESULTS_DIR) .. base 6_final.odb]]
+  foreach rule [[[$base_db getChip] getBlock] getGlobalConnects] {
+    set net [$block findNet [[$rule getNet] getName]]
+    set region [$rule getRegion]
+    if { $net == "NULL" || $region != "NULL" } {
+      utl::error FLW 892 "the base route's global connection rule for [[$rule getNet] getName] cannot be copied"
+    }
+    odb::dbGlobalConnect_create $net NULL [$rule getInstPattern] [$rule getPinPattern]
+  }
+  odb::dbDatabase_destroy $base_db
+  note "global connection rules copied from the base route: [llength [$block getGlobalConnects]]"
+}
+if { [llength [$block getGlobalConnects]] == 0 } {
+  utl::error FLW 892 "no global connection rule in the database"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -232,11 +232,16 @@ if { [llength $unrouted] > 0 } {
 # next attempt (above). The route takes the access points that the edit session
 # found (-no_pin_access): with its own, the router stopped as it wrote them back, on the held nets' pins
 # (DRT-0300)
+# A mend (flow.mk eco_mend, ECO_HOLD_CLOCKS=0) holds none: it routes a few nets afresh, and each of the
+# slice's mends in layout_14 that held the clock nets left one or two new corner-spacing markers between a
+# rerouted net and a held clock net, which the router had not judged
 set held_clocks {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getSigType] == "CLOCK" && [$net getWire] != "NULL"
-       && ![dict exists $clocks_free [$net getName]] } {
-    lappend held_clocks [eco::hold_net $net {}]
+if { ![info exists ::env(ECO_HOLD_CLOCKS)] || $::env(ECO_HOLD_CLOCKS) != 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] == "CLOCK" && [$net getWire] != "NULL"
+         && ![dict exists $clocks_free [$net getName]] } {
+      lappend held_clocks [eco::hold_net $net {}]
+    }
   }
 }
 note "clock nets held as built: [llength $held_clocks]"
