@@ -33,23 +33,23 @@ voq_classifier_b1,setup_slack_ns,0.014012
 voq_classifier_b1,synth_cells,13689
 voq_classifier_b1,timed_endpoints,23012
 voq_classifier_b1,wire_length_um,251818
-voq_slice,bench_cycles,7412
-voq_slice,bench_starts_per_cycle,3.9938
-voq_slice,bench_steady_end_ns,7735
+voq_slice,bench_cycles,7396
+voq_slice,bench_starts_per_cycle,3.9942
+voq_slice,bench_steady_end_ns,7725
 voq_slice,bench_steady_start_ns,4693.8
-voq_slice,cell_area_um2,5606.78
-voq_slice,core_area_um2,15050.9
-voq_slice,die_area_um2,15293.6
+voq_slice,cell_area_um2,5395.8
+voq_slice,core_area_um2,14660.4
+voq_slice,die_area_um2,14900.2
 voq_slice,excepted_endpoints,3
 voq_slice,exceptions,6
-voq_slice,hold_slack_ns,0.011978
+voq_slice,hold_slack_ns,0.007226
 voq_slice,max_delays_ns,1.25
 voq_slice,period_ns,1.25
-voq_slice,power_mw,62.166
-voq_slice,setup_slack_ns,0.013504
-voq_slice,synth_cells,36015
-voq_slice,timed_endpoints,22554
-voq_slice,wire_length_um,351178
+voq_slice,power_mw,61.7189
+voq_slice,setup_slack_ns,0.001717
+voq_slice,synth_cells,33319
+voq_slice,timed_endpoints,22646
+voq_slice,wire_length_um,371563
 voq_slice_b1,bench_cycles,7244
 voq_slice_b1,bench_starts_per_cycle,3.9943
 voq_slice_b1,bench_steady_end_ns,7535
