@@ -25,6 +25,7 @@ unit:
 	tests/cases/layer_compare/run.sh
 	tests/cases/layout_metrics/run.sh
 	tests/cases/ir_split/run.sh
+	tests/cases/eco_mend/run.sh
 	tests/cases/route_midpoint/run.sh
 	tests/unit/slice/run.sh
 	tests/unit/classifier/run.sh

@@ -208,10 +208,11 @@ ECO_ACCESS_VIA_DEF ?= 0
 ECO_ROUTED = $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco_routed.odb
 eco_mend:
 	test -s "$(ECO_MEND_FROM)"
-	test -f $(ECO_ROUTED)
 	lines=$$(grep -c . "$(ECO_MEND_FROM)"); \
 	  parsed=$$(grep -cE '^[^:]+: [^ ]+ and [^ ]+ at [0-9.]+ [0-9.]+ um$$' "$(ECO_MEND_FROM)"); \
 	  [ "$$lines" = "$$parsed" ] || { echo "$$((lines - parsed)) unparsed lines in $(ECO_MEND_FROM)"; exit 1; }
+	echo "report read: $$(grep -c . "$(ECO_MEND_FROM)") markers"
+	test -f $(ECO_ROUTED)
 	sed -E 's/^[^:]+: ([^ ]+) and ([^ ]+) at .*/\1\n\2/' "$(ECO_MEND_FROM)" | grep -vxE 'VDD|VSS' | sort -u \
 	  > $(ECO_OBJECTS)/release.txt
 	test -s $(ECO_OBJECTS)/release.txt
