@@ -98,3 +98,15 @@ layout_13,voq_slice,synth on 0fc2432 (shared scan pointer),,,,,,33327,6560.6,,la
 layout_13,voq_slice,CI floorplan check on 0fc2432 (placement),,,,,,,,52.95,layout_13.rst
 layout_13,voq_slice,global route on 0fc2432 (flow report),-16.3,,,0,,,,,layout_13.rst
 layout_13,voq_classifier,ECO round 5 routing check alone (-j 8): 18 markers against held clock nets,,,,,18,,,,layout_13.rst
+layout_14,voq_slice,ECO on 0fc2432 (edit session after route; setup SS and hold FF),6.3,,11.4,,0,,,,layout_14.rst
+layout_14,voq_slice,ECO sign-off (-j 8): 26 passed; routing 31 markers against held clock nets; drc 11 markers,,,,,31,,,,layout_14.rst
+layout_14,voq_slice,mend 1 (31 markers' nets; routing check -j 4: 5 left),6.2,,11.4,,5,,,,layout_14.rst
+layout_14,voq_slice,mend 2 (bracket names found; sign-off -j 4: 2 left),6.0,,11.4,,2,,,,layout_14.rst
+layout_14,voq_slice,mend 3 (no clock net held): SIGNOFF PASS,1.7,,7.2,,0,33319,5395.8,52.52,layout_14.rst
+layout_14,voq_classifier,mend of round 5 through DEF (18 markers' nets),19.3,,11.0,,0,,,,layout_14.rst
+layout_14,voq_classifier,mend sign-off: grid 65816 filler supply pins open (no global connection rules after DEF),,,,,0,,,,layout_14.rst
+layout_14,voq_classifier,eco_finish with the base route's rules: SIGNOFF PASS,15.7,,11.0,,0,13648,3180.6,53.59,layout_14.rst
+layout_14,voq_writer,base route on the new partitions (flow report; worst corner),-67.8,,,0,,,,,layout_14.rst
+layout_14,voq_writer,ECO round 1 (edit session after route; setup SS and hold FF),30.9,,-44.0,,0,,,,layout_14.rst
+layout_14,voq_writer,ECO round 2 (edit session after route; setup SS and hold FF),33.9,,-19.1,,0,,,,layout_14.rst
+layout_14,voq_writer,round 2 sign-off without drc and simulations: hold -19.1 ps FF; 37 slew pins SS; clock slew 193 ps TT; 31 routing markers,33.9,,-19.1,,31,,,,layout_14.rst

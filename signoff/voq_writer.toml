@@ -3,10 +3,14 @@ design = "designs/voq_writer.json"
 # the top reads four slices and the classifier flat, so every tool gets four times its time-out
 patience = 4
 
+# the ECO's results; -D eco=FOLDER judges a copy of an earlier round
+[vars]
+eco = "build/flow/voq_writer/results/asap7/voq_writer/eco"
+
 [files]
 synth = "build/flow/voq_writer/results/asap7/voq_writer/base/1_2_yosys.v"
-odb = "build/flow/voq_writer/results/asap7/voq_writer/eco/6_final.odb"
-gds = "build/flow/voq_writer/results/asap7/voq_writer/eco/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -16,13 +16,11 @@ bb505d3 and 0fc2432): the request scan walks each group's active queues
 from bit 0 on every visit, grants and scan offers are placed so that every
 enqueue head and offer is served within the slice chapter's bounds beside
 any grant stream that keeps the interface's grant rule, and each source has
-its own count of initial enqueue credits. The slice's and the top's
-layouts and sign-offs of `layout_8` to `layout_12` below are of the previous
-slice RTL, so neither is signed off on the current RTL, and the top and
-stepping B1 are still to be laid out on the mended slice. The classifier's
-RTL is unchanged, and its SIGNOFF PASS of `layout_9` is of that RTL. In `layout_13` the classifier (RTL
-unchanged) was laid out again from a clean build folder, and the mended
-slice was laid out to its base route. Each run record in `runs/` gives its
+its own count of initial enqueue credits. In `runs/layout_14.rst` the
+slice on that RTL (ECO and three mends of its route) and the classifier's
+rebuild (RTL unchanged; one mend of its route) each got SIGNOFF PASS, and
+the top was laid out again on the two: its second ECO round misses hold (-19.1 ps at FF, into the slice's inputs, against the slice's views rewritten after the round's edit), 37 slew pins at SS, the ring clock's slew at 23 pins and 31 routing markers against held clock nets, so the top is not signed off. Stepping B1 is still to
+be laid out on the mended slice. Each run record in `runs/` gives its
 figures, causes and fixes, and `runs/table.csv` lists the runs.
 
 ## Targets against results
@@ -31,21 +29,21 @@ Figures are from the runs named in the fourth column and in the column heads, al
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) | `layout_13`, the mended slice RTL (commit 0fc2432) and the classifier rebuilt: flow reports and edit sessions, not sign-off, except where named |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) | `layout_14`, sign-off of the slice on the mended RTL (commit 0fc2432, its third mend) and of the classifier's rebuild (its mend); the top on them (round 2, sign-off without `drc` and the simulations) |
 |---|---|---|---|---| --- | --- |
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps | slice -14.6 ps at its base route (flow's final report); classifier +18.6 ps after its fifth ECO round (edit session), sign-off's `slack` passed on it |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes | slice +25.9 ps at SS at its base route; classifier +11.4 ps at FF (edit session) |
-| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions | the top bench's `workload` on the A0 RTL, replayed through the model: 3.9942; sign-off's `bench` passes in `make ci` |
-| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) | slice 33,327 (synthesis, 6,560.6 um2) |
-| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) | slice 52.36% at its base route on a 14,900 um2 die; 52.95% in the CI floorplan check |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps | slice +1.7 ps, classifier +15.7 ps (sign-off); top +33.9 ps (round 2, sign-off's `slack`) |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes | slice +7.2 ps at FF, classifier +11.0 ps at FF (sign-off); top -19.1 ps at FF (round 2, 85 endpoints into the slices' inputs) |
+| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions | 3.9942 (sign-off's `bench` at both partitions) |
+| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) | slice 33,319, classifier 13,648 (sign-off `size`) |
+| utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) | slice 52.52%, classifier 53.59% (layout metrics script); dies 14,900 and 11,526 um2 |
 | top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) | not run |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) | not run |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps | not run |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) | classifier: sign-off's `ir` passed |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) | not run |
-| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% | sign-off's `coverage` passes at every level in `make ci` |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) | sign-off's `mutants` passes at the top in `make ci` |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) | not run |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) | slice 1.36%, classifier 1.02% (layout metrics script) |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps | not run flat; port register skew and clock slew: slice 23.0 and 33.3 ps, classifier 44.5 and 56.1 ps (sign-off) |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) | slice 0.668%, classifier 0.547% (sign-off); top 6.66% (VDD) on the command's single-node load of each block (`tool:` row); `make ir-split` not run |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) | slice 2.96%, classifier 2.67%, no square missing a kind in any Vt (layout metrics script) |
+| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% | slice 100/100%, classifier 100/100% (sign-off) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) | slice 28/30 and 17/20, classifier 29/30 and 20/20 (sign-off) |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) | slice 61.7 mW, classifier 28.5 mW (sign-off); the top's power check passed on round 2 (not recorded) |
 
 The rate target of four packet starts a cycle, same-queue bursts included,
 holds for starts spread over the slices' banks or repeating one queue, as in
@@ -79,25 +77,25 @@ Closed:
   flat insertion and skew check (`scripts/flat_timing.sh`), and layout
   metrics (`scripts/layout_metrics.py`), each seen to fail on a bad input.
 
-Signed off in the closure pass (the slice on its RTL before the mends of
-`layout_13`, whose database and sign-off no longer stand for the current
-RTL):
+Signed off, on the current RTL (`runs/layout_14.rst`, figures in
+`runs/signoff.csv`):
 
-- `voq_classifier` (RTL unchanged since): SIGNOFF PASS on its fifth ECO
-  round of `runs/layout_9.rst` (setup +17.6 ps at SS, hold +10.5 ps at FF, clock
-  slew 34.5 ps at TT, port register skew 38.2 ps, IR drop 0.559%, die
-  11,526 um2, 28.4 mW), figures in `runs/signoff.csv`; the layout metrics
-  script's utilization (54.29%), threshold and spare checks pass on it,
-  and its scan chains flush (4,940 flops). `make -f flow/flow.mk
-  LEVEL=voq_classifier eco` runs the rounds again.
-- `voq_slice`: SIGNOFF PASS on its ECO database of `runs/layout_8.rst`
-  (setup +13.5 ps at SS, hold +12.0 ps at FF, clock slew 30.9 ps at TT,
-  port register skew 22.3 ps, IR drop 0.566%, die 15,294 um2), and the
-  layout metrics script's utilization (52.56%), threshold and spare checks
-  pass on it. `make layout` then `make -f flow/flow.mk LEVEL=voq_slice eco`
-  rebuild it; the database that sign-off read was built in a second
-  checkout of the same scripts, and its ECO route session predates the
-  one-pin guide clearing of commit 7afc6f8.
+- `voq_slice` on the mended RTL (commit 0fc2432): SIGNOFF PASS on its ECO
+  database after the third mend of its route (setup +1.7 ps at SS, hold
+  +7.2 ps at FF, clock slew 33.3 ps, port register skew 23.0 ps, IR drop
+  0.668%, die 14,900 um2, 61.7 mW); the layout metrics script's
+  utilization (52.52%), threshold and spare checks pass on it, and its
+  scan chains flush (5,353 flops). `make -f flow/flow.mk LEVEL=voq_slice
+  layout eco` rebuilds the ECO database; the mends (`eco_mend`, each fed
+  the routing report of the sign-off before it) are steps by hand.
+- `voq_classifier` (RTL unchanged since `layout_9`, whose database also
+  passed): SIGNOFF PASS on its rebuild's fifth ECO round after one mend of
+  its route taken through DEF (setup +15.7 ps at SS, hold +11.0 ps at FF,
+  clock slew 56.1 ps, port register skew 44.5 ps, IR drop 0.547%, die
+  11,526 um2, 28.5 mW); the layout metrics script's utilization (53.59%),
+  threshold and spare checks pass on it, and its scan chains flush (4,940
+  flops). The fifth round's last route ran without the project's corner
+  check (`ECO_CORNER_CHECK=0`); sign-off's routing check judged it.
 
 Closed in the closure pass (built and checked, not yet signed off):
 
@@ -137,37 +135,30 @@ Closed in the closure pass (built and checked, not yet signed off):
   configurations (`eco/`, `signoff/*_b1.toml`), run on the signed-off
   partitions in `runs/layout_10.rst`.
 
-Open (each row of `signoff/pending` gives its figure and cause; the rows
-name the databases of `layout_11` and `layout_12`, of the slice's previous
-RTL):
+Open (each row of `signoff/pending` gives its figure and cause; but for
+the IR `tool:` rows, the `voq_writer` and B1 rows name the databases of
+`layout_11` and `layout_12`, of the slice's previous RTL):
 
-- The layouts on the mended slice RTL (`runs/layout_13.rst`). The slice's
-  synthesis reads 33,327 cells and 6,560.6 um2 (6,771.9 um2 before the
-  mends), and the CI floorplan check reads 52.95% utilization. At global
-  route the flow reads -16.3 ps of setup at SS, on E1's paths into the
-  banks' `e2_count` and out to `credit_return[0]`, which the mends' head,
-  grant and offer placement lengthened; the base route (45 minutes of
-  detailed routing on 8 threads, no marker) reads -14.6 ps of setup at SS
-  and +25.9 ps of hold in the flow's final report, and 52.36% utilization
-  on a 14,900 um2 die. The slice's
-  ECO and sign-off, the top on the new slice, B1's slice patch (now the
-  request gate alone, `eco/voq_slice_b1.tcl`, whose sign-off configuration's
-  except list and rerouted-net goal are still those of the previous A0
-  database) and B1's top follow.
-- The classifier's rebuild (`runs/layout_13.rst`, commit 866ce18's ECO
-  settings): five ECO rounds end at +18.6 ps of setup at SS and +11.4 ps
-  of hold at FF on the edit session's extraction, with no slew miss. Its
-  sign-off without the routing check (`-j 4`) passed 26 checks, the clock
-  slew at TT and the slew pins among them, and failed `drc` on one M3.S.6
-  corner marker at (104.53, 44.38) um, between `clknet_leaf_51_clk_regs`
-  and `net6452`, which the fifth round's route left once the project's
-  corner check had been ended by the kernel (37.3 GB). Two route attempts
-  on that net were ended by the kernel too (23 GB beside the slice's
-  route, then 49 GB alone), a memory growth of the resumed route session
-  that the top met in `layout_12` and whose cause is not yet found.
-  Sign-off's routing check, run on it alone, found 18 markers, each
-  against a clock net that the ECO route holds as built (corner spacing on
-  M3 and M4, end-of-line rules on M4), listed pending.
+- The top on the new partitions (`runs/layout_14.rst`): base route and
+  three ECO rounds. The second round's sign-off without `drc` and the
+  simulations passed setup at every corner, placement, grid, equivalence,
+  crossings, power and the macros, and failed hold at FF (-19.1 ps, 85
+  endpoints into the slices' `enq_valid` inputs: the slice's views were
+  written again from its third mend while the round's edit ran on the
+  earlier ones), 37 slew pins at SS (worst `wire8601/A` 0.432 ns), the
+  ring clock's slew at TT (193.0 ps at `u_ring_node.scratch[23]`, 23 pins,
+  behind a buffer that the first round added for 13 far ring sinks) and
+  31 routing markers, each against a clock net that the route holds as
+  built. The third round (97 repeaters on the long nets) was routing when
+  this record was written. Next: a fourth round of hold repair on the new
+  views with the ring sinks' buffer placed again, a mend from the routing
+  report, then DRC and the full sign-off.
+- Stepping B1 on the mended slice: B1's slice patch (now the request gate
+  alone, `eco/voq_slice_b1.tcl`, whose sign-off configuration's except
+  list and rerouted-net goal are still those of the previous A0 database),
+  B1's classifier on the rebuilt A0 database, and B1's top are still to be
+  built and signed off; `make signoff` has not been run on the current
+  databases.
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
   `eco_check.tcl`) runs the router a step at a time: one incremental step
@@ -180,94 +171,48 @@ RTL):
   check sessions read the level's own SDC once the extraction is loaded, so
   that the port budgets' reference register is the one sign-off chooses;
   the hold repair may no longer cost setup. On the slice, the standalone
-  check of the whole die grows past 40 GB, so the slice's ECO leaves that
-  check out (`ECO_CORNER_CHECK=0`); the classifier's check took 24 to 25 GB
-  on 2 and 6 threads and was ended by the kernel twice while the top ran
-  beside it, so it runs on one thread (`ECO_CHECK_THREADS=1`).
-- The classifier's ECO stage now runs five rounds (`ECO_ROUNDS` in
-  `flow/flow.mk`), as its signed-off database was made; the third to fifth
-  ran with the route and SDC changes above, the first two without them, so
-  a clean rebuild repeats the rounds but not exactly their figures.
-- The top (`runs/layout_9.rst` to `runs/layout_11.rst`): its ECO's second
-  round buffered `scan_mode`, gave the ring node's registers leaf buffers
-  beside them and routed long nets on M4 to M7 first. Its full sign-off
-  (`signoff run signoff/voq_writer.toml -j 8 --record`, `runs/layout_11.rst`)
-  gave SIGNOFF OPEN: setup +7.1 ps at SS and hold +1.5 ps at FF in both
-  modes, `clocks`, `routing`, DRC on every window, LVS, `levels` and the
-  simulations pass, and 55 slew pins at SS and the IR-drop `tool:` row
-  stand open. The slew pins lie on nets that the first round routed on M2
-  and M3 round the classifier's west edge, about 200 um of thin wire
-  between two buffers in the channels above and below it. Four attempts
-  are recorded: the free `scan_mode` (84 to 55 pins), the long nets' global
-  route on M4 to M7 (second round), a third round that routed them again
-  (49 pins, hold -7.1 ps at FF), and a reroute of 138 such nets bound to M6
-  and M7, whose guides crossed the classifier on M7 and whose detailed
-  route did not converge (41,802 markers after its first step, 404 after
-  23, stopped). The fifth (`runs/layout_12.rst`) is the ECO's repeater
-  round (`ECO_REPEATERS`, now the top's third round): a buffer halfway
-  along each long net's routed wire whose loads saw over 290 ps, 111 in
-  all at the classifier's edges and in the channels, routed with no router
-  marker in five attempts. Sign-off's timing reports on it show 2 slew pins
-  at SS (`place6651/Y` 0.362 ns, `_18263_/A1` 0.327 ns, nets that were
-  under the round's threshold before it), setup met at SS, hold +0.4 ps at
-  FF and 3 new DRC markers (M3.S.6 and M5.S.2, pending), and its
-  routing check, and the project's whole-die corner check before it, were
-  ended by the kernel for memory (41.1 and 33.8 GB, where the second
-  round's check had passed), so the round is not signed off, and the
-  cause of that memory growth is not yet found. The second round's
-  databases are kept beside it (`eco_layout11`).
-- Flat timing (`scripts/flat_timing.sh`) on the top's second round with
-  the signed-off partitions: setup -30.1 ps at SS (`bm_ptr_valid[3]` into
-  the classifier's lane 3, whose register is clocked 76 ps before the flat
-  mean that the port budgets take), hold -1.1 ps at FF, shift met, and
-  the clock at 424.7 to 560.8 ps (insertion within 595 ps; skew 136.1 ps
-  against 100 ps). The classifier alone spreads from 424.7 ps to 560.8 ps
-  (its map memories late), so the skew needs its memories on an earlier
-  tap; three attempts are listed in `signoff/pending`.
-- The top's IR drop: the command places each hardened block's whole current
-  at one node at the block's centre (`tool:` row); with sign-off 1.6d on
-  the second round it reads 6.95% at `u_slice3`'s centre (with 13 VDD and
-  11 VSS pin shapes on M7 as the top's supply pins). `make ir-split` stands
-  in and passes on the recorded runs: the top's own cells with every
-  partition's power on its grid drop 0.628% (VDD) and 0.679% (VSS), and
-  the sum with the worst partition is 1.246% against 2.5%. The layout
-  metrics script's two `ir total` items read sign-off's top figure and
-  fail.
-- B1 (`runs/layout_10.rst`, `runs/layout_11.rst`): the route keeps every
-  net regular and holds the clock nets, and both partitions' patches route
-  on their signed-off databases; the layer comparison passes on both. The
-  spare choice now reads A0's slack at each patch's sink and gives tight
-  chains SLVT spares at the shortest wire, and the corner-spacing check
-  covers every wire that differs from A0's. B1's slice (the patch's second
-  route attempt, built in a separate work folder) gives SIGNOFF OPEN: setup
-  +2.6 ps at SS (-38.6 ps before), hold +12.0 ps at FF, no DRC marker,
-  and open on one corner-spacing marker against a held clock net and on
-  481 rerouted nets against the goal of 42; its third attempt, which frees
-  that clock net, was ended by the kernel for memory. B1's classifier (its
-  second edit, spares reading the ports' nets behind their buffers) passes
-  `port_buffers`, setup (+14.0 ps) and hold (+10.4 ps at FF), DRC and
-  every other check of its third route attempt but one corner-spacing
-  marker and the goal on rerouted nets (370 against 90); a fourth attempt
-  routed with no marker, and sign-off's routing check on it, ended by the
-  kernel (28.5 GB) in the full run, passed when run again on its own, so
-  every check passes on it across the two runs but the goal. Its database
-  was made with the spare choice of commit d564208, before the
-  timing-aware choice; the current scripts choose three other spares and
-  also name one A0 register (`runs/layout_12.rst`), so `make b1-layout`
-  now builds a classifier patch that has not been routed or signed off.
-  B1's slice route was taken up again in `runs/layout_12.rst`: attempts 3
-  to 7 each routed with no router marker and left one or two new
-  corner-spacing markers in the project's check, and the eighth was ended
-  by the kernel for memory, so its signed-off figures stay those of the
-  second attempt. B1's top reads A0's routed top against B1's
-  partition views; its sign-off (SIGNOFF FAIL) ran with the slice views
-  and GDS of `layout_10`, whose two M3 corner markers fail its `drc`, and
-  stands open on A0's slew pins, the IR `tool:` row and `levels`, and was
-  not run again on the top's repeater round.
+  check of the whole die grew past 40 GB, so the slice's ECO leaves that
+  check out (`ECO_CORNER_CHECK=0`); the classifier's took 24 to 37 GB.
+  Those sessions read databases whose access points had grown in every ECO
+  session (22.5 million in the classifier's fifth round, whose route wrote
+  4.8 GB, `runs/layout_14.rst`); the edit sessions now destroy them and
+  run pin access afresh, and the check's memory has not been measured
+  since. The partitions' last routes and the top's rounds of `layout_14`
+  ran without it, and sign-off's routing check judged them. `make -f
+  flow/flow.mk LEVEL=L eco_mend ECO_MEND_FROM=REPORT` routes the nets of a
+  routing report's markers afresh with no clock net held (with
+  `ECO_ACCESS_VIA_DEF=1` through DEF, for a database that grew), and
+  `eco_finish` runs the check session and the final report again.
+- The classifier's ECO stage runs five rounds (`ECO_ROUNDS` in
+  `flow/flow.mk`); its signed-off database is the rebuild's fifth round
+  with one mend of its route (`runs/layout_13.rst`, `runs/layout_14.rst`).
+- The top on the previous slice RTL (`runs/layout_9.rst` to
+  `runs/layout_12.rst`): its second ECO round passed every check but 55
+  slew pins at SS and the IR `tool:` row (`layout_11`), and its repeater
+  round left 2 slew pins and 3 DRC markers (`layout_12`). The
+  `voq_writer` rows of `signoff/pending` are of those runs.
+- Flat timing (`scripts/flat_timing.sh`) was last run on the previous top
+  (`layout_10`): setup -30.1 ps at SS, hold -1.1 ps at FF, clock
+  insertion 424.7 to 560.8 ps and skew 136.1 ps against 100 ps (pending
+  row `flat_timing`, with its three attempts); it has not been run on the
+  new partitions.
+- The top's IR drop: the command places each hardened block's whole
+  current at one node at the block's centre (`tool:` row). Tried again with
+  signoff 1.6d on the new top's second round, it reads 6.66% (VDD) and
+  6.82% (VSS) at `u_slice3`'s centre. `make ir-split` stands in; it passed
+  on the previous top (the top's own cells 0.679%, the sum with the worst
+  partition 1.246% against 2.5%) and has not been run on the new one.
+- B1's earlier layouts (`runs/layout_10.rst` to `runs/layout_12.rst`),
+  on A0 databases of the previous slice RTL and the classifier's
+  `layout_9` database: B1's slice stood open on one corner-spacing marker
+  against a held clock net and on 481 rerouted nets against the goal of
+  42, B1's classifier on its goal of rerouted nets (370 against 90), and
+  B1's top on A0's slew pins, the IR `tool:` row and `levels`. The
+  `voq_*_b1` rows of `signoff/pending` are of those runs; none has been
+  run on the current A0 databases.
 - Hand-off views (`make handoff`): A0's views of both partitions and B1's
   classifier were written in `runs/layout_12.rst`; the top's views, B1's
   slice and top, and release 1.0 are still to come.
-- A new layout of the classifier with the flow of `layout_8` was not run.
 - `runs/signoff.csv`, written by `signoff run --record`, holds the
   recorded figures of the latest full runs.
 
