@@ -223,6 +223,8 @@ passed. The IR rows are the ``tool:`` rows, tried again with signoff 1.6d
 as the tool's notice asked: the command still places each slice's whole
 current at one node at its centre. Setup passed at every corner.
 
+.. image:: voq_writer_layout_14_eco_round2.png
+
 What was not run
 ----------------
 

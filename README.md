@@ -9,7 +9,7 @@ register-file banks, and requests service for the queues from the fabric
 scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 `voq_classifier` and the top `voq_writer`.
 
-![voq_writer, the repeater round of layout_12](runs/voq_writer_layout_12_repeaters.png)
+![voq_writer on the mended slice, the second ECO round of layout_14](runs/voq_writer_layout_14_eco_round2.png)
 
 **Status.** The slice's RTL was mended in `runs/layout_13.rst` (commits
 bb505d3 and 0fc2432): the request scan walks each group's active queues
