@@ -219,8 +219,8 @@ timing check, without ``drc``, ``bench``, ``coverage``, ``mutants``,
 
 Placement, grid, structure, design, size, crossings, equivalence,
 parasitics, corners, power, macros, exceptions, constraints and SDC
-passed. The IR rows are the ``tool:`` rows, tried again with signoff 1.6d
-as the tool's notice asked: the command still places each slice's whole
+passed. The IR rows are the ``tool:`` rows, tried again with signoff 1.6d:
+the command still places each slice's whole
 current at one node at its centre. Setup passed at every corner.
 
 .. image:: voq_writer_layout_14_eco_round2.png
