@@ -217,9 +217,11 @@ timing check, without ``drc``, ``bench``, ``coverage``, ``mutants``,
           fail drop/VDD: 6.6646 % (at most 1.5), 46.7 mV at u_slice3 (162.174, 82.827)
           fail drop/VSS: 6.8161 % (at most 1.5), 47.7 mV at u_slice3 (162.174, 83.211)
 
-Placement, grid, structure, design, size, crossings, equivalence,
-parasitics, corners, power, macros, exceptions, constraints and SDC
-passed. The IR rows are the ``tool:`` rows, tried again with signoff 1.6d:
+Placement, grid, structure, design, size, crossings, equivalence, LVS,
+parasitics, corners, power (284.7 mW), macros, exceptions, constraints,
+SDC and ``levels`` passed (17 checks; verdict SIGNOFF FAIL). ``goals``
+ended in an error, since its goal reads the bench's starts a cycle and the
+run had left the bench out. The IR rows are the ``tool:`` rows, tried again with signoff 1.6d:
 the command still places each slice's whole
 current at one node at its centre. Setup passed at every corner.
 
