@@ -185,8 +185,8 @@ setup at its worst corner.
    * - 3 (repeaters)
      - 97 repeaters halfway along long routed wires; estimated -27.8 ps,
        -78.4 ps, 4
-     - 6,979 after the incremental step; RESULT_R3
-     - RESULT_R3
+     - 6,979; 4,673, 22, 5, 5, 0
+     - +27.3 ps, -25.7 ps, 3
 
 The hold misses after rounds 1 and 2 have two causes. After round 1 the
 worst were scan shift paths between ring node registers (-44.0 ps at FF
@@ -230,8 +230,9 @@ current at one node at its centre. Setup passed at every corner.
 What was not run
 ----------------
 
-- The top's fourth round (hold repair against the slice's new views, the
-  ring clock's far buffer), its mend from the routing report, its DRC, its
+- Sign-off of the top's third round (its own extraction: setup +27.3 ps
+  at SS, hold -25.7 ps at FF, 3 slew misses), a fourth round (hold repair
+  against the slice's new views, the ring clock's far buffer), its mend from the routing report, its DRC, its
   full sign-off, flat timing, and the layout metrics script's channel check.
 - Stepping B1 on the new A0 databases.
 - The project's whole-die corner check on a database without grown access

@@ -110,3 +110,4 @@ layout_14,voq_writer,base route on the new partitions (flow report; worst corner
 layout_14,voq_writer,ECO round 1 (edit session after route; setup SS and hold FF),30.9,,-44.0,,0,,,,layout_14.rst
 layout_14,voq_writer,ECO round 2 (edit session after route; setup SS and hold FF),33.9,,-19.1,,0,,,,layout_14.rst
 layout_14,voq_writer,round 2 sign-off without drc and simulations: hold -19.1 ps FF; 37 slew pins SS; clock slew 193 ps TT; 31 routing markers,33.9,,-19.1,,31,,,,layout_14.rst
+layout_14,voq_writer,ECO round 3 (97 repeaters; edit session after route; setup SS and hold FF),27.3,,-25.7,,0,,,,layout_14.rst

@@ -149,8 +149,9 @@ the IR `tool:` rows, the `voq_writer` and B1 rows name the databases of
   ring clock's slew at TT (193.0 ps at `u_ring_node.scratch[23]`, 23 pins,
   behind a buffer that the first round added for 13 far ring sinks) and
   31 routing markers, each against a clock net that the route holds as
-  built. The third round (97 repeaters on the long nets) was routing when
-  this record was written. Next: a fourth round of hold repair on the new
+  built. The third round (97 repeaters on the long nets) routed with no
+  router marker and reads, on its own extraction, setup +27.3 ps at SS,
+  hold -25.7 ps at FF and 3 slew misses; it has not been signed off. Next: a fourth round of hold repair on the new
   views with the ring sinks' buffer placed again, a mend from the routing
   report, then DRC and the full sign-off.
 - Stepping B1 on the mended slice: B1's slice patch (now the request gate
