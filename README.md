@@ -16,12 +16,16 @@ bb505d3 and 0fc2432): the request scan walks each group's active queues
 from bit 0 on every visit, grants and scan offers are placed so that every
 enqueue head and offer is served within the slice chapter's bounds beside
 any grant stream that keeps the interface's grant rule, and each source has
-its own count of initial enqueue credits. In `runs/layout_14.rst` the
-slice on that RTL (ECO and three mends of its route) and the classifier's
-rebuild (RTL unchanged; one mend of its route) each got SIGNOFF PASS, and
-the top was laid out again on the two: its second ECO round misses hold (-19.1 ps at FF, into the slice's inputs, against the slice's views rewritten after the round's edit), 37 slew pins at SS, the ring clock's slew at 23 pins and 31 routing markers against held clock nets, so the top is not signed off. Stepping B1 is still to
-be laid out on the mended slice. Each run record in `runs/` gives its
-figures, causes and fixes, and `runs/table.csv` lists the runs.
+its own count of initial enqueue credits. In `runs/layout_14.rst` the slice
+on that RTL (ECO and three mends of its route) and the classifier's rebuild
+(RTL unchanged; one mend of its route) each got SIGNOFF PASS, and the top
+was laid out again on the two and taken through three ECO rounds. The top
+is not signed off: its second round's sign-off (without `drc` and the
+simulations) misses hold at FF by 19.1 ps into the slices' inputs, 37 slew
+pins at SS, the ring clock's slew at 23 pins and 31 routing markers against
+held clock nets, and its third round has not been signed off. Stepping B1
+is still to be laid out on the mended slice. Each run record in `runs/`
+gives its figures, causes and fixes, and `runs/table.csv` lists the runs.
 
 ## Targets against results
 
@@ -145,15 +149,15 @@ the IR `tool:` rows, the `voq_writer` and B1 rows name the databases of
   crossings, power and the macros, and failed hold at FF (-19.1 ps, 85
   endpoints into the slices' `enq_valid` inputs: the slice's views were
   written again from its third mend while the round's edit ran on the
-  earlier ones), 37 slew pins at SS (worst `wire8601/A` 0.432 ns), the
-  ring clock's slew at TT (193.0 ps at `u_ring_node.scratch[23]`, 23 pins,
-  behind a buffer that the first round added for 13 far ring sinks) and
-  31 routing markers, each against a clock net that the route holds as
-  built. The third round (97 repeaters on the long nets) routed with no
-  router marker and reads, on its own extraction, setup +27.3 ps at SS,
-  hold -25.7 ps at FF and 3 slew misses; it has not been signed off. Next: a fourth round of hold repair on the new
-  views with the ring sinks' buffer placed again, a mend from the routing
-  report, then DRC and the full sign-off.
+  earlier ones), 37 slew pins at SS (worst `wire8601/A` 0.432 ns), the ring
+  clock's slew at TT (193.0 ps at `u_ring_node.scratch[23]`, 23 pins,
+  behind a buffer that the first round added for 13 far ring sinks) and 31
+  routing markers, each against a clock net that the route holds as built.
+  The third round (97 repeaters on the long nets) routed with no router
+  marker and reads, on its own extraction, setup +27.3 ps at SS, hold -25.7
+  ps at FF and 3 slew misses; it has not been signed off. Next: a fourth
+  round of hold repair on the new views with the ring sinks' buffer placed
+  again, a mend from the routing report, then DRC and the full sign-off.
 - Stepping B1 on the mended slice: B1's slice patch (now the request gate
   alone, `eco/voq_slice_b1.tcl`, whose sign-off configuration's except
   list and rerouted-net goal are still those of the previous A0 database),
