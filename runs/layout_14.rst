@@ -227,11 +227,29 @@ current at one node at its centre. Setup passed at every corner.
 
 .. image:: voq_writer_layout_14_eco_round2.png
 
+Sign-off on round 3 (``signoff run signoff/voq_writer.toml -j 8 --only``
+the same checks without ``equiv``, ``ir`` and ``goals``, run while LVS
+was still going at the time of writing)::
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst _18688_/A 0.3551 ns (at most 0.32), clkbuf_eco_r2_5/A 0.3393 ns
+    FAIL  slack        28 of 30 items passed
+          fail hold/func/FF: -0.025744 ns (at least 0), g_enqueue[3].u_port.enq_valid[2]$_SDFF_PP0_/QN to u_slice3/enq_valid[2]; 98 of 6678 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 185.74 ps (at most 60), u_ring_node.scratch[23]$_SDFFE_PP0P_/CLK; 23 of 2500 pins over
+    FAIL  routing      4 of 14 items passed
+          (67 markers against clock nets held as built, among them a short between clknet_trunk_58_1 and net7189 on M4 at 147.520 156.732 um)
+
+The repeaters took the slew pins at SS from 37 to 3; the hold misses into
+the slices' inputs remain (a round of hold repair on the new views is
+next), as does the ring clock's slew. Placement, size, design, structure,
+parasitics, corners, crossings, grid, macros, power, exceptions,
+constraints and SDC passed.
+
 What was not run
 ----------------
 
-- Sign-off of the top's third round (its own extraction: setup +27.3 ps
-  at SS, hold -25.7 ps at FF, 3 slew misses), a fourth round (hold repair
+- The top's full sign-off, a fourth round (hold repair
   against the slice's new views, the ring clock's far buffer), its mend from the routing report, its DRC, its
   full sign-off, flat timing, and the layout metrics script's channel check.
 - Stepping B1 on the new A0 databases.

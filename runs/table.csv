@@ -111,3 +111,4 @@ layout_14,voq_writer,ECO round 1 (edit session after route; setup SS and hold FF
 layout_14,voq_writer,ECO round 2 (edit session after route; setup SS and hold FF),33.9,,-19.1,,0,,,,layout_14.rst
 layout_14,voq_writer,round 2 sign-off without drc and simulations: hold -19.1 ps FF; 37 slew pins SS; clock slew 193 ps TT; 31 routing markers,33.9,,-19.1,,31,,,,layout_14.rst
 layout_14,voq_writer,ECO round 3 (97 repeaters; edit session after route; setup SS and hold FF),27.3,,-25.7,,0,,,,layout_14.rst
+layout_14,voq_writer,round 3 sign-off without drc equiv ir and simulations: hold -25.7 ps FF; 3 slew pins SS; clock slew 185.7 ps TT; 67 routing markers,,,-25.7,,67,,,,layout_14.rst

@@ -23,7 +23,8 @@ was laid out again on the two and taken through three ECO rounds. The top
 is not signed off: its second round's sign-off (without `drc` and the
 simulations) misses hold at FF by 19.1 ps into the slices' inputs, 37 slew
 pins at SS, the ring clock's slew at 23 pins and 31 routing markers against
-held clock nets, and its third round has not been signed off. Stepping B1
+held clock nets; after its third round (repeaters) 3 slew pins, hold -25.7
+ps at FF, the ring clock's slew and 67 routing markers remain. Stepping B1
 is still to be laid out on the mended slice. Each run record in `runs/`
 gives its figures, causes and fixes, and `runs/table.csv` lists the runs.
 
@@ -154,10 +155,13 @@ the IR `tool:` rows, the `voq_writer` and B1 rows name the databases of
   behind a buffer that the first round added for 13 far ring sinks) and 31
   routing markers, each against a clock net that the route holds as built.
   The third round (97 repeaters on the long nets) routed with no router
-  marker and reads, on its own extraction, setup +27.3 ps at SS, hold -25.7
-  ps at FF and 3 slew misses; it has not been signed off. Next: a fourth
-  round of hold repair on the new views with the ring sinks' buffer placed
-  again, a mend from the routing report, then DRC and the full sign-off.
+  marker; its sign-off without `drc`, `equiv`, `ir` and the simulations
+  reads 3 slew pins at SS (worst `_18688_/A` 0.355 ns), hold -25.7 ps at FF
+  (98 endpoints, the same slice inputs), the ring clock's slew (185.7 ps)
+  and 67 routing markers against held clock nets, one of them a short
+  against a clock trunk on M4. Next: a fourth round of hold repair on the
+  new views with the ring sinks' buffer placed again, a mend from the
+  routing report, then DRC and the full sign-off.
 - Stepping B1 on the mended slice: B1's slice patch (now the request gate
   alone, `eco/voq_slice_b1.tcl`, whose sign-off configuration's except
   list and rerouted-net goal are still those of the previous A0 database),
