@@ -189,7 +189,9 @@ eco:
 	    break; \
 	  fi; \
 	  $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$round eco_route || exit 1; \
-	done
+	  last=$$round; \
+	done; \
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$$last eco_vt
 
 eco_edit:
 	rm -rf $(ECO_OBJECTS)
@@ -253,6 +255,17 @@ eco_finish:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_check_finish $(ECO_ARGS)"
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET="do-6_report do-gds"
+
+# the threshold stage (flow/scripts/eco_vt_swap.tcl) mends the last setup misses of the ECO's route by lower
+# threshold variants of their paths' cells, which share each cell's footprint and pins, so that no wire
+# changes; eco_finish then fills, checks and reports the database. It follows the level's last round
+ECO_VT_MARGIN_PS ?= 3
+ECO_VT_HOLD_PS ?= 5
+eco_vt:
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
+	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_vt $(ECO_ARGS) ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_HOLD_PS=$(ECO_VT_HOLD_PS)"
+	if [ -f $(ECO_OBJECTS)/vt_unchanged ]; then echo "threshold stage: setup met, nothing swapped"; \
+	  else $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$(ECO_ROUND) eco_finish; fi
 
 # the partition's views for the top, one corner a session so that each view keeps its own clock to output.
 # write_timing_model would add the clock port's driving cell to every arc, so the views are written without it
