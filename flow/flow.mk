@@ -225,7 +225,8 @@ endif
 # database, whose access points are found afresh first (flow/scripts/eco_access.tcl), with no clock net
 # held (flow/scripts/eco_route.tcl), so that the router judges every spacing, and the result is finished
 # as the ECO's is. Run it with the ECO_ROUND of
-# the level's last round; a line of another form stops it
+# the level's last round; a line of another form stops it. Without ECO_MEND_FROM it routes only the nets
+# that have no wires, as the clock pin stage leaves them
 # ECO_MEND_CLOCKS=1 routes the markers' clock nets afresh too, for a marker that a mend left in place
 ECO_MEND_CLOCKS ?= 0
 # the route session holds the clock nets as built (flow/scripts/eco_route.tcl); a mend holds none
@@ -234,6 +235,7 @@ ECO_HOLD_CLOCKS ?= 1
 ECO_ACCESS_VIA_DEF ?= 0
 ECO_ROUTED = $(WORK_HOME)/results/asap7/$(LEVEL)/$(ECO_VARIANT)/6_0_eco_routed.odb
 eco_mend:
+ifdef ECO_MEND_FROM
 	test -s "$(ECO_MEND_FROM)"
 	lines=$$(grep -c . "$(ECO_MEND_FROM)"); \
 	  parsed=$$(grep -cE '^[^:]+: [^ ]+ and [^ ]+ at [0-9.]+ [0-9.]+ um$$' "$(ECO_MEND_FROM)"); \
@@ -243,6 +245,11 @@ eco_mend:
 	sed -E 's/^[^:]+: ([^ ]+) and ([^ ]+) at .*/\1\n\2/' "$(ECO_MEND_FROM)" | grep -vxE 'VDD|VSS' | sort -u \
 	  > $(ECO_OBJECTS)/release.txt
 	test -s $(ECO_OBJECTS)/release.txt
+else
+	test -f $(ECO_ROUTED)
+	echo "no routing report: the route takes the nets without wires alone"
+	rm -f $(ECO_OBJECTS)/release.txt
+endif
 	rm -f $(ECO_OBJECTS)/drt_iter*.odb $(ECO_OBJECTS)/afresh.txt $(ECO_PARTIAL)
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_access.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_access $(ECO_ARGS)"
@@ -266,6 +273,15 @@ eco_vt:
 	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_vt $(ECO_ARGS) ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) ECO_VT_HOLD_PS=$(ECO_VT_HOLD_PS)"
 	if [ -f $(ECO_OBJECTS)/vt_unchanged ]; then echo "threshold stage: setup met, nothing swapped"; \
 	  else $(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$(ECO_ROUND) eco_finish; fi
+
+# the clock pin stage (flow/scripts/eco_clock_pins.tcl) on the ECO's routed database: registers off trunk
+# clock nets, and clock nets with a load over its slew limit cleared for the mend's route; then the mend
+ECO_CLOCK_PINS_MEND_FROM ?=
+eco_clock_pins:
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) FLOW_VARIANT=$(ECO_VARIANT) orfs ORFS_TARGET=run \
+	  ORFS_ARGS="RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_clock_pins.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_pins $(ECO_ARGS)"
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) LEVEL=$(LEVEL) ECO_ROUND=$(ECO_ROUND) \
+	  $(if $(ECO_CLOCK_PINS_MEND_FROM),ECO_MEND_FROM=$(ECO_CLOCK_PINS_MEND_FROM)) eco_mend
 
 # the partition's views for the top, one corner a session so that each view keeps its own clock to output.
 # write_timing_model would add the clock port's driving cell to every arc, so the views are written without it

@@ -1,7 +1,8 @@
 # closure ECO on a routed database, clock pin stage: a register whose clock pin hangs on a trunk net (a
 # clock net that also feeds clock buffers) and reads a clock slew over ECO_CLOCK_SLEW_REG ps at either
 # corner moves to the nearest leaf net of the same clock, one whose loads are registers alone. Both nets
-# lose their wires, and the mend's route (eco_mend, which routes every net without wires) routes them.
+# lose their wires, and the mend's route (eco_mend, which routes every net without wires) routes them;
+# with no routing report (ECO_MEND_FROM unset) the mend routes those nets alone.
 # The top's rebuild of layout_16 had u_register_bus.cfg_wdata[23] on the trunk net that runs from wire7574
 # 65 um east to six leaf buffers, and sign-off read 102.7 ps of clock slew at its pin at TT (limit 60).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -150,6 +151,31 @@ foreach net [$block getNets] {
     }
   }
 }
+# a clock net that drives a pin over its slew limit loses its wires too, so that the mend's route takes it
+# afresh on the long nets' layers (ECO_LONG_NET_UM, ECO_LONG_NET_LAYERS in flow/scripts/eco_route.tcl).
+# The top's round 5 had clknet_3_6_1_clk's 228 um with 40 um on M2, and its farthest load, clkbuf_eco_2/A,
+# read 323.5 ps of slew at FF against 320
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $text \n] {
+  if { ![string match "*VIOLATED*" $line] } {
+    continue
+  }
+  set iterm [$block findITerm [lindex $line 0]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "CLOCK" } {
+    continue
+  }
+  set name [[$iterm getNet] getName]
+  if { $name ni $slow_nets } {
+    lappend slow_nets $name
+  }
+  if { $name ni $cleared } {
+    lappend cleared $name
+  }
+}
+note "clock nets with a load over its slew limit, routed afresh: [llength $slow_nets] $slow_nets"
 foreach name $cleared {
   set wire [[$block findNet $name] getWire]
   if { $wire != "NULL" } {
@@ -162,7 +188,7 @@ foreach line $moved {
 }
 note "clock nets that lost their wires: [llength $cleared] $cleared"
 close $report
-if { [llength $moved] > 0 } {
+if { [llength $cleared] > 0 } {
   file copy -force [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb] [file join $work 6_0_eco_routed_before_pins.odb]
   write_db [file join $::env(RESULTS_DIR) 6_0_eco_routed.odb]
 }

@@ -82,25 +82,27 @@ Closed:
   flat insertion and skew check (`scripts/flat_timing.sh`), and layout
   metrics (`scripts/layout_metrics.py`), each seen to fail on a bad input.
 
-Signed off, on the current RTL (`runs/layout_14.rst`, figures in
+Signed off, on the current RTL (`runs/layout_17.rst`, figures in
 `runs/signoff.csv`):
 
-- `voq_slice` on the mended RTL (commit 0fc2432): SIGNOFF PASS on its ECO
-  database after the third mend of its route (setup +1.7 ps at SS, hold
-  +7.2 ps at FF, clock slew 33.3 ps, port register skew 23.0 ps, IR drop
-  0.668%, die 14,900 um2, 61.7 mW); the layout metrics script's
-  utilization (52.52%), threshold and spare checks pass on it, and its
-  scan chains flush (5,353 flops). `make -f flow/flow.mk LEVEL=voq_slice
-  layout eco` rebuilds the ECO database; the mends (`eco_mend`, each fed
-  the routing report of the sign-off before it) are steps by hand.
-- `voq_classifier` (RTL unchanged since `layout_9`, whose database also
-  passed): SIGNOFF PASS on its rebuild's fifth ECO round after one mend of
-  its route taken through DEF (setup +15.7 ps at SS, hold +11.0 ps at FF,
-  clock slew 56.1 ps, port register skew 44.5 ps, IR drop 0.547%, die
-  11,526 um2, 28.5 mW); the layout metrics script's utilization (53.59%),
-  threshold and spare checks pass on it, and its scan chains flush (4,940
-  flops). The fifth round's last route ran without the project's corner
-  check (`ECO_CORNER_CHECK=0`); sign-off's routing check judged it.
+- `voq_slice` on the mended RTL (commit 0fc2432), laid out again in
+  `runs/layout_16.rst`: SIGNOFF PASS on its ECO database after the
+  threshold stage and one mend of its route (setup +3.9 ps at SS, hold
+  +10.9 ps at FF, clock slew 40.8 ps, port register skew 23.3 ps, IR drop
+  0.669%, die 14,900 um2, utilization 52.52%, 61.7 mW). `make -f
+  flow/flow.mk LEVEL=voq_slice layout eco` rebuilds the ECO database
+  through the threshold stage; the mend (`eco_mend`, fed the routing report
+  of the sign-off before it) is a step by hand.
+- `voq_classifier` (RTL unchanged since `layout_9`), laid out again in
+  `runs/layout_16.rst`: SIGNOFF PASS on its fifth ECO round after one mend
+  of its route taken through DEF (setup +14.9 ps at SS, hold +0.2 ps at
+  FF, clock slew 56.5 ps, port register skew 45.6 ps, IR drop 0.553%, die
+  11,526 um2, utilization 53.59%, 28.5 mW). The mend rerouted signal nets
+  beside lane clocks and took hold from +11.4 ps to +0.2 ps; the flow has
+  no hold round after a mend.
+
+The layout metrics script and the scan shift simulation were last run on
+the lost databases of `runs/layout_14.rst` (each passed there); see Open.
 
 Closed in the closure pass (built and checked, not yet signed off):
 
