@@ -48,7 +48,9 @@ Its first run took the worst path of every path group, the slack-met
 ``rst_n`` group too, and swapped six of that path's cells (hold buffers
 among them; hold fell to +8.6 ps at FF). It was stopped before its finish,
 the routed database was put back, and the stage now takes only paths under
-the margin; the run above is the second.
+the margin; the run above is the second. The stage's slew task (drivers of pins over
+their slew limit) and its skip where nothing is swapped were added after
+this run.
 
 The partitions' sign-off and the mends of their routes
 ------------------------------------------------------
@@ -206,3 +208,140 @@ for the mend's route:
 The mend (``make -f flow/flow.mk LEVEL=voq_writer NUM_CORES=8 ECO_ROUND=5
 ECO_CORNER_CHECK=0 eco_mend ECO_MEND_FROM=<the routing report>``) then
 routes the two clock nets and the markers' 21 signal nets afresh.
+
+On the mend's route, its own extraction read:
+
+.. code-block:: text
+
+    route attempt (from the previous attempt): 23 unrouted nets
+    nets over 40 um routed first on M4-M7: 13
+    incremental step: 1089 markers
+    step 1 (0, rip-up mode 0): 621 markers
+    ...
+    step 5 (-4, rip-up mode 0): 0 markers
+    after slow: setup 21.0 ps, hold 22.8 ps
+    after fast: setup 245.3 ps, hold 2.5 ps
+    after: slew violations 0
+
+The rerouted trunk net took the slew pin at ``clkbuf_eco_2/A`` with it:
+sign-off's routing-only run (``--only routing``) passed, and its electrical
+check passed on the full run below. After the mend the clock pin stage was
+given a second task for such a miss, which it has not yet run: a clock net
+that drives a pin over its slew limit loses its wires, so that the mend's
+route takes it afresh on the long nets' layers; ``eco_mend`` without a
+routing report routes only the nets left without wires
+(``make -f flow/flow.mk LEVEL=L ECO_ROUND=N eco_clock_pins``).
+
+The project's own checks on the new databases
+---------------------------------------------
+
+``scripts/scan_shift.py`` on each level's final netlist: every chain
+flushes (slice 5,353 flops, classifier 4,940, top 28,852 on its seven
+chains). ``make layout-metrics``: utilization (slice 52.52%, classifier
+53.59%), the top's channels (12.000 um, vertical 11.844 um), SLVT share
+(1.38%, 1.02%, 1.82%) and spares (2.96%, 2.67%, 5.55%; no 20 um square
+misses a kind in any threshold) pass.
+
+Stepping B1's slice
+-------------------
+
+``make b1-rtl``, then ``eco/b1_layout.sh voq_slice`` (4 threads) on the
+signed-off A0 slice: the patch is the same as on the A0 database of
+``runs/layout_15.rst`` (``_36431_``, ``spare_2_NAND2x1_L_0`` and
+``spare_2_NOR2x1_L_1``; 7 nets), and the fourth route attempt left no new
+corner-spacing marker (14 in all against 17 in A0's route). Its sign-off
+(``signoff run signoff/voq_slice_b1.toml -j 3 --record``) passed every check
+but one goal:
+
+.. code-block:: text
+
+    OPEN  goals        5 of 6 items passed
+          fail nets_rerouted: 67 (at most 9)
+    SIGNOFF OPEN voq_slice_b1 (not signed off): 28 passed; open: goals
+
+The 60 neighbours that the router moved are the route's regular wiring, as
+in ``runs/layout_15.rst`` (45 there); the pending row gives the figures.
+
+The top's sign-off after the mend
+---------------------------------
+
+The port register skew of ``spare_1_SDFHx1_SL_0`` was listed in
+``signoff/pending`` with its cause (one row a corner), and
+``signoff run signoff/voq_writer.toml -j 6 --record`` ran on the mended
+database (42 minutes):
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 6.6644 % (at most 1.5), 46.7 mV at u_slice3 (162.174, 82.827) [open: tool: ...]
+          fail drop/VSS: 6.816 % (at most 1.5), 47.7 mV at u_slice3 (162.174, 83.211) [open: tool: ...]
+    OPEN  clocks       13 of 16 items passed
+          fail port_skew/func/SS/clk: 0.10332 ns (at most 0.0625), spare_1_SDFHx1_SL_0/CLK at 0.5674, mean 0.4641; 1 of 140 port registers over [open: ...]
+          fail port_skew/func/TT/clk: 0.093979 ns (at most 0.0625), ... [open: ...]
+          fail port_skew/func/FF/clk: 0.08844 ns (at most 0.0625), ... [open: ...]
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    SIGNOFF OPEN voq_writer (not signed off): 27 passed; open: ir, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS +53.9 ps, hold at FF +2.5 ps (+22.8 ps at SS), clock slew
+44.3 ps, 284.8 mW; bench (3.9942 starts a cycle), gatesim, coverage (99.4%
+lines, 98.7% branches), mutants (86.7%, control 100%), equivalence, LVS and
+the rest passed. The top is not signed off: the port register skew is a
+miss of the design, not of the command.
+
+``make ir-split`` on the three sign-off runs of this record:
+
+.. code-block:: text
+
+    PASS   partition/voq_slice: 0.669% in its own run (at most 1.0)
+    PASS   partition/voq_classifier: 0.553% in its own run (at most 1.0)
+    PASS   top/VDD: 0.384% (2.69 mV at FILLER_697_1430) over the top's own cells, at most 1.5
+    REPORT block_point/VDD: 6.664% at u_slice3, where sign-off injects a block's whole current
+    PASS   top/VSS: 0.488% (3.41 mV at clkbuf_5_27_0_clk) over the top's own cells, at most 1.5
+    PASS   total: 0.669% + 0.488% = 1.156%, at most 2.5
+    IR SPLIT PASS
+
+``make layout-metrics`` run again with the top's report in place fails its
+IR total alone (6.816% + 0.669% = 7.485% against 2.5%), since it adds
+sign-off's single-node figure of the top; ``make ir-split`` stands in.
+
+.. image:: voq_writer_layout_17_signoff.png
+
+The partitions at their sign-off:
+
+.. image:: voq_slice_layout_17_signoff.png
+
+.. image:: voq_classifier_layout_17_signoff.png
+
+Stepping B1's classifier
+------------------------
+
+``eco/b1_layout.sh voq_classifier`` (4 threads) on the signed-off A0
+classifier: the same 38 cells and 71 nets as in ``runs/layout_15.rst``;
+the project's corner check over the patch's window left 8, then 2, then no
+new marker on route attempts 1 to 3. Its sign-off
+(``signoff run signoff/voq_classifier_b1.toml -j 4 --record``):
+
+.. code-block:: text
+
+    OPEN  routing      5 of 7 items passed   (clknet_4_3_0_clk_regs and g_lane[1].u_lane.map_read_data[31] at 67.250 32.496 um, 4 markers)
+    OPEN  drc          3 of 4 items passed   (M4.S.2, 2 markers at the same place)
+    OPEN  goals        5 of 6 items passed   (nets_rerouted: 388, at most 89)
+    SIGNOFF OPEN voq_classifier_b1 (not signed off): 26 passed; open: routing, drc, goals
+
+The marker is the one of ``runs/layout_15.rst``, at the same place; the
+pending rows give the figures of this run.
+
+Not done in this record
+-----------------------
+
+- The top's port register skew: the scan chain that ends on
+  ``spare_1_SDFHx1_SL_0`` is to end on a flop clocked near the port
+  registers' mean, at the top's scan stitching or by an ECO of the chain's
+  last link, followed by a mend and a sign-off.
+- B1's top on the new databases (``eco/b1_top.sh``), its sign-off, and
+  ``make signoff`` end to end.
+- Flat timing (``scripts/flat_timing.sh``) on the new levels.

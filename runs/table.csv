@@ -123,3 +123,9 @@ layout_16,voq_slice,ECO round 1 (after route; setup SS and hold FF),-2.7,,11.1,,
 layout_16,voq_classifier,ECO round 5 again (after route; setup SS and hold FF),18.8,,11.4,,0,,,,layout_16.rst
 layout_16,voq_writer,base route on the partitions' base views (flow report),-74.9,-145.1,-5.3,0,0,,,,layout_16.rst
 layout_16,voq_writer,ECO round 5 on base views (after route; 3 slew pins),17.5,,12.0,,0,,,,layout_16.rst
+layout_17,voq_slice,threshold stage on ECO round 1 (17 cells; sign-off: 34 routing markers),4.9,,11.1,,34,,,,layout_17.rst
+layout_17,voq_slice,mend 1 (sign-off: SIGNOFF PASS),3.9,,10.9,,0,38088,5395.7,52.52,layout_17.rst
+layout_17,voq_classifier,ECO round 5 (sign-off: 12 routing markers),17.6,,9.8,,12,,,,layout_17.rst
+layout_17,voq_classifier,mend 1 (sign-off: SIGNOFF PASS),14.9,,0.2,,0,20180,3180.6,53.59,layout_17.rst
+layout_17,voq_writer,ECO round 5 on the partitions' ECO views (sign-off; 1 slew pin; clock slew and port skew),53.8,,12.0,,35,,,,layout_17.rst
+layout_17,voq_writer,clock pin stage and mend 1 (sign-off: SIGNOFF OPEN on the IR tool rows and port register skew),53.9,,2.5,,0,19423,,,layout_17.rst

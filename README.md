@@ -9,24 +9,28 @@ register-file banks, and requests service for the queues from the fabric
 scheduler. It is hardened as three levels: `voq_slice` (placed four times),
 `voq_classifier` and the top `voq_writer`.
 
-![voq_writer on the mended slice, the second ECO round of layout_14](runs/voq_writer_layout_14_eco_round2.png)
+![voq_writer at its sign-off in layout_17](runs/voq_writer_layout_17_signoff.png)
 
 **Status.** The slice's RTL was mended in `runs/layout_13.rst` (commits
 bb505d3 and 0fc2432): the request scan walks each group's active queues
 from bit 0 on every visit, grants and scan offers are placed so that every
 enqueue head and offer is served within the slice chapter's bounds beside
 any grant stream that keeps the interface's grant rule, and each source has
-its own count of initial enqueue credits. In `runs/layout_14.rst` the slice
-on that RTL (ECO and three mends of its route) and the classifier's rebuild
-(RTL unchanged; one mend of its route) each got SIGNOFF PASS, and the top
-was laid out again on the two. In `runs/layout_15.rst` the top's ECO stage
-ran three more rounds (round 4 builds the ring clock's tree again, round 5
-puts repeaters on seven long nets, round 6 repairs hold) and one mend of
-its route from sign-off's routing report. The mend's route and the sign-off after it did not finish: the machine that held the build databases was replaced. In `runs/layout_16.rst` every level was laid out again from the committed files (commit e5f59c2 and the ECO flag after it): the classifier through its five ECO rounds (+18.8 ps setup at SS, +11.4 ps hold at FF, no slew miss on the route's own extraction), the slice through its ECO round (-2.7 ps setup at SS; a second round crashes in the resizer), and the top through five ECO rounds on the partitions' base views; none of them has been signed off again, so the SIGNOFF PASS figures below are of the lost databases of `layout_14`. Stepping B1 was laid
-out on the new A0 databases: B1's slice reads SIGNOFF OPEN on its
-rerouted-net goal alone (45 nets against 9); B1's classifier and B1's top
-are not signed off (see Open). Each run record in `runs/` gives its
-figures, causes and fixes, and `runs/table.csv` lists the runs.
+its own count of initial enqueue credits. The machine that held the build
+databases of `runs/layout_14.rst` and `runs/layout_15.rst` was replaced,
+and every level was laid out again from the committed files in
+`runs/layout_16.rst`. In `runs/layout_17.rst` the slice (a threshold stage
+for its last setup miss, one mend of its route) and the classifier (one
+mend of its route) each got SIGNOFF PASS, their ECO views were written, and
+the top's fifth ECO round, read on those views, was mended (a register
+moved off a trunk clock net, the routing markers' nets routed afresh).
+The top's sign-off gave SIGNOFF OPEN: every check passed (setup +53.9 ps at SS, hold +2.5 ps at FF, no routing or DRC marker, levels) but the IR `tool:` rows and the port register skew at one spare flop that ends a scan chain (103.3 ps against 62.5 ps at SS), both on the pending list, so the top is not signed off. Stepping B1's slice was laid out on the new A0 slice and reads
+SIGNOFF OPEN on its rerouted-net goal alone (67 nets against 9), B1's
+classifier SIGNOFF OPEN on one routing place and its goal, and B1's top is
+not built on the new databases (see Open). The figures of `layout_17`
+come from the scripts of commit 3774eac and the runs named in its record. Each run record in
+`runs/` gives its figures, causes and fixes, and `runs/table.csv` lists
+the runs.
 
 ## Targets against results
 
@@ -34,21 +38,21 @@ Figures are from the runs named in the fourth column and in the column heads, al
 Timing rests on the typical-only SRAM views (derated 10%) and, at the top,
 on the partitions' Liberty views.
 
-| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) | `layout_14`, sign-off of the slice on the mended RTL (commit 0fc2432, its third mend) and of the classifier's rebuild (its mend); the top on them (round 2, sign-off without `drc` and the simulations) |
+| target | limit | measured at sign-off (second layouts) | run | closure pass, stage report at global route (`layout_4`, commit d7d888d) | closure pass at sign-off: slice ECO of `layout_8`; classifier ECO round 5 of `layout_9`; the top's ECO round 2 of `layout_10` (commit 141fca4 and the one after it), signed off in full in `layout_11` (commit ed8ddb6) | `layout_17`, sign-off of the rebuilt slice (commit 0fc2432; threshold stage, one mend) and classifier (one mend), and of the top's round 5 with one mend |
 |---|---|---|---|---| --- | --- |
-| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps | slice +1.7 ps, classifier +15.7 ps (sign-off); top +33.9 ps (round 2, sign-off's `slack`) |
-| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes | slice +7.2 ps at FF, classifier +11.0 ps at FF (sign-off); top -19.1 ps at FF (round 2, 85 endpoints into the slices' inputs) |
-| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions | 3.9942 (sign-off's `bench` at both partitions) |
-| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) | slice 33,319, classifier 13,648 (sign-off `size`) |
+| core clock at SS, setup WNS | 800 MHz, at least 0 | slice -13.4 ps, classifier -40.6 ps, top -138.8 ps (sign-off) | `layout_1` (slice, commit 699d859), `layout_2` (classifier and top, commit e7448a9) | slice +10.3 ps, classifier +21.9 ps, top -40.2 ps (`scan_out[1]` on placement estimates; repair at global route read +4.0 ps on global-route parasitics) | slice +13.5 ps, classifier +17.6 ps, top +7.1 ps; flat -30.1 ps | slice +3.9 ps, classifier +14.9 ps, top +53.9 ps (sign-off) |
+| hold at SS and FF | at least 0 | slice -12.8 ps in shift on `rst_n`; classifier -6.3 ps; top -31.6 ps (FF) | same sign-off runs | flow repair at global route, both corners: slice +8.0 ps, classifier +8.0 ps, top +8.1 ps (the stage report at SS on placement estimates reads the classifier at -8.4 ps) | slice +12.0 ps at FF (func and shift); classifier +10.5 ps at FF; top +1.5 ps at FF; flat -1.1 ps at FF, both modes | slice +10.9 ps at FF, classifier +0.2 ps at FF, top +2.5 ps at FF (sign-off) |
+| starts a cycle, sustained workload | at least 3.95 | 3.992 | bench `workload`, seed 1, in every sign-off run | 3.9938 (bench on the RTL with the grant skid) | bench `workload` passes at both partitions | 3.9942 (sign-off's `bench` at every level) |
+| cells after synthesis (limit) | slice 42,000, classifier 38,000, top 26,000 | 35,841, 13,656, 10,993 | sign-off `size` of each level | slice 40,175, classifier 19,835, top 17,673 placed cells at global route | slice 32,205, classifier 13,121 (sign-off `size`, buffers and ties aside) | slice 33,319, classifier 13,648, top 10,959 (sign-off `size`) |
 | utilization | slice 52%, classifier 54% | slice 54.18%, classifier 34.98% after routing | layout metrics script on the final databases | slice 51.8%, classifier 52.7% at global route; dies 15,261 and 11,526 um2 against the goals of 15,300 and 11,600 um2 | slice 52.56%, classifier 54.29% (layout metrics script on the ECO databases); dies 15,294 and 11,526 um2, within the goals (sign-off `goals`) | slice 52.52%, classifier 53.59% (layout metrics script); dies 14,900 and 11,526 um2 |
-| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) | not run |
-| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) | slice 1.36%, classifier 1.02% (layout metrics script) |
-| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps | not run flat; port register skew and clock slew: slice 23.0 and 33.3 ps, classifier 44.5 and 56.1 ps (sign-off) |
-| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) | slice 0.668%, classifier 0.547% (sign-off); top 6.66% (VDD) on the command's single-node load of each block (`tool:` row); `make ir-split` not run |
-| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) | slice 2.96%, classifier 2.67%, no square missing a kind in any Vt (layout metrics script) |
-| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% | slice 100/100%, classifier 100/100% (sign-off) |
-| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) | slice 28/30 and 17/20, classifier 29/30 and 20/20 (sign-off) |
-| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) | slice 61.7 mW, classifier 28.5 mW (sign-off); the top's power check passed on round 2 (not recorded) |
+| top channels | at most 12 um | 12.0, 12.0 and 11.8 um | layout metrics script, `layout_2` | 12.0 um (A, B and vertical), east 11.2 um, west strip 3.1 um (plan) | channels A and B 12.000 um, vertical 11.940 um (layout metrics script on the top's second round, `layout_11`) | channels A and B 12.000 um, vertical 11.844 um (layout metrics script) |
+| SLVT share | at most 32% | 0% at every level | layout metrics script, `layout_2` | 1.4%, 1.0% and 1.4% (the resizer's threshold swap and the SLVT spares) | slice 1.52%, classifier 0.98%, top 1.37% (layout metrics script) | slice 1.38%, classifier 1.02%, top 1.82% (layout metrics script) |
+| clock insertion and skew, flat | 595 ps, 100 ps | 746.8 ps and 411.4 ps at SS (top registers 628 ps mean, classifier 335 to 733 ps, slices 492 to 559 ps) | flat timing script, `runs/layout_2.rst` | not measured flat; within each level at global route 230.3 to 310.0 ps (slice), 228.9 to 358.3 ps (classifier); top branches 509.8 to 516.2 ps against the 518 ps plan | flat at SS: insertion 424.7 to 560.8 ps, skew 136.1 ps (`runs/layout_10.rst`); port register skew and clock slew at TT: slice 22.3 and 30.9 ps, classifier 38.2 and 34.5 ps, top 39.8 and 54.6 ps | not run flat; port register skew and clock slew: slice 23.3 and 40.8 ps, classifier 45.6 and 56.5 ps, top 103.3 ps (`spare_1_SDFHx1_SL_0`, pending) and 44.3 ps (sign-off) |
+| static IR drop | 1.0% a partition, 1.5% top | slice 1.54%, classifier 1.08%; top 5.45% in its first run (256.5 mW), 0.44% in its recorded run (9.5 mW) | sign-off `ir`, `runs/signoff_layout_2.rst` | not run; the top's 5.45% traced to the command's single-point load (`runs/layout_3.rst`) | slice 0.566% (VDD), 0.518% (VSS); classifier 0.559%; top 6.95% on the command's single-node load of each block (`tool:` row); `make ir-split`: top's own cells 0.679%, sum 1.246% (`layout_11`) | slice 0.669%, classifier 0.553% (sign-off); top 6.82% (VSS) on the command's single-node load of each block (`tool:` rows); `make ir-split`: the top's own cells 0.488%, the sum with the worst partition 1.156% |
+| spares | at least 2% of cell area, every kind in every 20 um square | slice 2.88%, classifier 3.63%, top 2.16%, no square missing a kind | layout metrics script, final databases | sets in RVT, LVT and SLVT in every square; slice 3.86%, classifier 3.08%, top 5.12% at global placement | slice 3.56%, classifier 2.60%, top 4.24%, no square missing a kind in any Vt (layout metrics script) | slice 2.96%, classifier 2.67%, top 5.55%, no square missing a kind in any Vt (layout metrics script) |
+| coverage, lines and branches | 90% each | top 99.4/98.1%, slice 100/98.1%, classifier 100/97.7% | sign-off `coverage` | not run | slice 100/100%, classifier 100/100% | slice 100/100%, classifier 100/100%, top 99.4/98.7% (sign-off) |
+| mutants caught | 85% of 30, 70% of 20 in control | slice 96.7%/85%, classifier 86.7%/90%, top 90%/70% | `runs/mutants.rst`, `runs/signoff_layout_2.rst` | slice 30/30 and 17/20, classifier 29/30 and 20/20, top 29/30 and 18/20 on the RTL with the grant skid (`runs/mutants.rst`, commit 7e58660) | slice 30/30 and 17/20, classifier 29/30 and 20/20 (round 5) | slice 93.3%/85%, classifier 96.7%/100%, top 86.7%/100% (sign-off) |
+| power, top's workload | (reported) | slice 61.7 mW, classifier 30.5 mW, top 256.5 mW | sign-off `power` | not run | slice 62.2 mW, classifier 28.4 mW, top 286.5 mW (the top's recorded run, `layout_11`) | slice 61.7 mW, classifier 28.5 mW, top 284.8 mW (sign-off) |
 
 The rate target of four packet starts a cycle, same-queue bursts included,
 holds for starts spread over the slices' banks or repeating one queue, as in
@@ -101,8 +105,10 @@ Signed off, on the current RTL (`runs/layout_17.rst`, figures in
   beside lane clocks and took hold from +11.4 ps to +0.2 ps; the flow has
   no hold round after a mend.
 
-The layout metrics script and the scan shift simulation were last run on
-the lost databases of `runs/layout_14.rst` (each passed there); see Open.
+On the databases of `runs/layout_17.rst` the scan shift simulation flushes
+every chain (slice 5,353, classifier 4,940 and top 28,852 flops), and the
+layout metrics script passes utilization, channels, threshold share and
+spares at every level (its IR total, which adds sign-off's single-node figure of the top, fails at 7.49%, and `make ir-split` stands in: 1.156% against 2.5%).
 
 Closed in the closure pass (built and checked, not yet signed off):
 
@@ -146,37 +152,35 @@ Open (each row of `signoff/pending` gives its figure and cause; the
 `voq_writer_b1` rows but its `levels` rows still name B1's top of
 `layout_11`, built on the slice's previous RTL):
 
-- The top on the new partitions (`runs/layout_14.rst`, `runs/layout_15.rst`):
-  base route and six ECO rounds, then one mend of the route. Round 4
-  builds the ring clock's tree again (`flow/scripts/clock_rebuild.tcl`:
-  its 129 registers had hung on far-sink buffers of earlier rounds, 185.7
-  ps of clock slew at TT against 60) and puts repeaters on a far load of
-  `u_slice3`'s clock; round 5 puts repeaters halfway along seven long nets
-  round the classifier and takes out the round-4 clock repeaters whose
-  paths crossed a slice; round 6 repairs hold. Round 5's sign-off passed
-  every check but hold at FF (-12.4 ps, 7 scan and `u_grant_router`
-  endpoints), 51 routing markers against held clock nets and the IR `tool:`
-  rows; round 6 routed with setup +34.8 ps at SS, hold +8.9 ps at FF and no
-  slew miss on its own extraction.
-  Round 6's mend (its 27 signal nets routed afresh) did not finish before
-  the build databases were lost with the machine, so round 6 has no
-  sign-off. The levels laid out again in `runs/layout_16.rst` have no
-  sign-off yet: the slice's ECO reads -2.7 ps of setup at SS and its
-  second round crashes in the resizer (`grt::GlobalRouter::addDirtyNet`
-  under `dbInst::swapMaster`, cause not found), the classifier's mend and
-  sign-off are not run, and the top's five rounds ran on the partitions'
-  base views (after round 5: setup +17.5 ps at SS, hold +12.0 ps at FF,
-  3 slew misses on its own extraction).
-- Stepping B1 on the new A0 databases (`runs/layout_15.rst`): B1's slice
-  (the request gate on two spares and one A0 pin, 7 nets) reads SIGNOFF
-  OPEN on 45 rerouted nets against its goal of 9. B1's classifier (38
-  cells, 71 nets) passed every check of its sign-off but `routing` and
-  `drc`, both at one place where a patch net ends beside a held clock net
-  on M4, `goals` (419 rerouted nets against 89) and `record`; its route
-  attempts since then, each routing the last check's marker nets afresh,
-  have each left one to three new corner-spacing markers in the patch's
-  window. B1's top has not been built on the new databases, and `make
-  signoff` has not been run on them.
+- The top on the new partitions (`runs/layout_16.rst`, `runs/layout_17.rst`):
+  base route and five ECO rounds on the partitions' base views (round 4
+  builds the ring clock's tree again with `flow/scripts/clock_rebuild.tcl`,
+  round 5 puts repeaters on long nets round the classifier), read on the
+  partitions' signed-off ECO views (round 6 found nothing to repair), then
+  the clock pin stage (`flow/scripts/eco_clock_pins.tcl` as of commit
+  29b1804, run by hand on round 5's routed database; it moved
+  `u_register_bus.cfg_wdata[23]` off a trunk clock net) and one mend of the
+  route from sign-off's routing report, which routed the two clock nets
+  and the markers' signal nets afresh. `make -f flow/flow.mk
+  LEVEL=voq_writer ECO_ROUND=5 eco_clock_pins` runs the stage and a mend
+  of its nets alone; the stage's second task (clock nets with a load over
+  its slew limit) came after this run.
+  Its sign-off gives SIGNOFF OPEN (`runs/layout_17.rst`): setup +53.9
+  ps at SS, hold +2.5 ps at FF, no routing or DRC marker, levels passed;
+  open are the IR `tool:` rows and the port register skew of
+  `spare_1_SDFHx1_SL_0`, the last flop of a scan chain at the die's
+  south-east corner, whose clock arrives 103.3 ps after the port
+  registers' mean at SS (limit 62.5 ps). The cure, a chain that ends on a
+  flop clocked near the mean, is not built.
+- Stepping B1 on the new A0 databases: B1's slice (the request gate on two
+  spares and one A0 pin, 7 nets) reads SIGNOFF OPEN on 67 rerouted nets
+  against its goal of 9 (`runs/layout_17.rst`). B1's classifier (38
+  cells, 71 nets) reads SIGNOFF OPEN on its routing and DRC markers at one
+  place, where the patch net `g_lane[1].u_lane.map_read_data[31]` ends
+  beside a held clock net on M4 (as on the A0 database of `layout_15`),
+  and on 388 rerouted nets against its goal of 89.
+  B1's top has not been built on the new databases, and `make signoff` has
+  not been run on them.
 
 - The closure ECO stage's route (`flow/scripts/eco_route.tcl`, then
   `eco_check.tcl`) runs the router a step at a time: one incremental step
@@ -202,8 +206,13 @@ Open (each row of `signoff/pending` gives its figure and cause; the
   `ECO_ACCESS_VIA_DEF=1` through DEF, for a database that grew), and
   `eco_finish` runs the check session and the final report again.
 - The classifier's ECO stage runs five rounds (`ECO_ROUNDS` in
-  `flow/flow.mk`); its signed-off database is the rebuild's fifth round
-  with one mend of its route (`runs/layout_13.rst`, `runs/layout_14.rst`).
+  `flow/flow.mk`); its signed-off database is the fifth round of its
+  layout in `runs/layout_16.rst` with one mend of its route
+  (`runs/layout_17.rst`). Every level's ECO stage ends with the threshold
+  stage (`eco_vt`, `flow/scripts/eco_vt_swap.tcl`), which gives the cells
+  of paths under 3 ps of setup, and the drivers of pins over their slew
+  limit, their lower-threshold variant without moving a cell or a wire; it
+  changed the slice alone (17 cells) and is skipped where nothing misses.
 - The top on the previous slice RTL (`runs/layout_9.rst` to
   `runs/layout_12.rst`): its second ECO round passed every check but 55
   slew pins at SS and the IR `tool:` row (`layout_11`), and its repeater
